@@ -1,0 +1,118 @@
+# ============================================================================
+# tools.mk
+# Synthesis, equivalence and sign-off commands by configuration
+# ============================================================================
+
+SYNTH_TOOL   ?= gatesyn
+EQUIV_TOOL   ?= eqcheck
+SIGNOFF_TOOL ?= signoff
+FLOW_HOME    ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Kit views, slow corner
+# ----------------------------------------------------------------------------
+
+ASAP7_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+ASAP7_FAMILIES = SIMPLE_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+                 AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz \
+                 SEQ_%_SS_nldm_220123.lib
+KIT_LIBS_asap7 = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(ASAP7_FAMILIES))))
+KIT_LEFS_asap7 = $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+IHP_DIR        = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS_ihp   = $(IHP_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_LEFS_ihp   = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.lef
+
+# ----------------------------------------------------------------------------
+# Configurations
+# ----------------------------------------------------------------------------
+
+# A configuration is BLOCK_KIT, with designs/BLOCK_KIT.json and signoff/BLOCK_KIT.toml
+config_block   = $(word 1,$(subst _, ,$(1)))
+config_kit     = $(word 2,$(subst _, ,$(1)))
+config_top     = $(if $(filter pair,$(call config_block,$(1))),loches_irc_pair,loches_irc)
+json_list      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' designs/$(1).json $(2))
+config_files   = $(call json_list,$(1),files)
+config_defines = $(call json_list,$(1),defines)
+config_boxes   = $(if $(filter pair,$(call config_block,$(1))),loches_irc)
+scan_outputs   = $(if $(filter pair,$(call config_block,$(1))),c0_scan_out c1_scan_out,scan_out)
+
+SYNTH_ROOT   ?= build/synth
+EQUIV_ROOT   ?= build/eqcheck
+SIGNOFF_ROOT ?= build/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# config
+define synth_rules
+$(SYNTH_ROOT)/$(1)/$(call config_top,$(1)).v: tools/synth.tcl designs/$(1).json \
+        $(call config_files,$(1)) $(wildcard constraints/*.sdc)
+	@mkdir -p $(SYNTH_ROOT)/$(1)
+	@echo "synthesis of $(1)"
+	@$(SYNTH_TOOL) tools/synth.tcl -kit $(call config_kit,$(1)) -top $(call config_top,$(1)) \
+	    -out $(SYNTH_ROOT)/$(1) -threads $(THREADS) -sdc constraints/$(call config_block,$(1))_flow.sdc \
+	    $(addprefix -liberty ,$(KIT_LIBS_$(call config_kit,$(1)))) \
+	    $(addprefix -lef ,$(KIT_LEFS_$(call config_kit,$(1)))) \
+	    $(addprefix -define ,$(call config_defines,$(1))) \
+	    $(addprefix -blackbox ,$(call config_boxes,$(1))) \
+	    -- $(call config_files,$(1)) > $(SYNTH_ROOT)/$(1)/synth.log 2>&1 \
+	    || (tail -30 $(SYNTH_ROOT)/$(1)/synth.log; exit 1)
+	@grep 'FLOW-040' $(SYNTH_ROOT)/$(1)/synth.log
+	@cat $(SYNTH_ROOT)/$(1)/counts.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses links and inputs in its working folder, so it runs in the
+# resolved folder with its inputs one level below.
+# config, netlist
+define equiv_rules
+.PHONY: equiv-$(1)
+equiv-$(1): $(2)
+	@echo "equivalence of $(1): $(2)"
+	@rm -rf $(EQUIV_ROOT)/$(1)
+	@mkdir -p $(EQUIV_ROOT)/$(1)/in
+	@$(SYNTH_TOOL) ref --top $(call config_top,$(1)) $(addprefix --lib ,$(KIT_LIBS_$(call config_kit,$(1)))) \
+	    $(addprefix -D ,$(call config_defines,$(1))) $(addprefix --blackbox ,$(call config_boxes,$(1))) \
+	    $(addprefix --remove-port ,$(call scan_outputs,$(1))) \
+	    --findings $(EQUIV_ROOT)/$(1)/in/findings.txt -o $(EQUIV_ROOT)/$(1)/in/reference.v \
+	    $(call config_files,$(1)) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/$(1)/ref.log; exit 1)
+	@python3 tools/strip_ports.py --top $(call config_top,$(1)) $(addprefix --port ,$(call scan_outputs,$(1))) \
+	    $(2) $(EQUIV_ROOT)/$(1)/in/netlist.v
+	@cp -r $(SYNTH_ROOT)/$(1)/stages $(EQUIV_ROOT)/$(1)/in/stages
+	@for library in $(KIT_LIBS_$(call config_kit,$(1))); do \
+	    case $$$$library in *.gz) zcat $$$$library ;; *) cat $$$$library ;; esac \
+	        > $(EQUIV_ROOT)/$(1)/in/$$$$(basename $$$$library .gz); done
+	@if grep -q '^x ' $(EQUIV_ROOT)/$(1)/in/findings.txt; then echo dont_care; else echo free; fi \
+	    > $(EQUIV_ROOT)/$(1)/golden_x.txt
+	@grep '^x ' $(EQUIV_ROOT)/$(1)/in/findings.txt | sed 's/^/note: the RTL holds an x, so any value passes there: /' || true
+	@sed -e 's|@TOP@|$(call config_top,$(1))|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@GOLDEN_X@|$$$$(cat $(EQUIV_ROOT)/$(1)/golden_x.txt)|" \
+	    -e "s|@LIBRARIES@|$$$$(cd $(EQUIV_ROOT)/$(1) && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)|" \
+	    tools/eqcheck.yaml > $(EQUIV_ROOT)/$(1)/job.yaml
+	@cd $$$$(realpath $(EQUIV_ROOT)/$(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    status=$$$$?; tail -5 run.log; exit $$$$status
+endef
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# config, input of the early run
+define signoff_rules
+.PHONY: early-$(1) signoff-$(1) ci-$(1)
+early-$(1): $(2)
+	$(SIGNOFF_TOOL) run signoff/$(1).toml --early $(2)
+
+signoff-$(1):
+	$(SIGNOFF_TOOL) run signoff/$(1).toml
+
+ci-$(1):
+	$(SIGNOFF_TOOL) run signoff/$(1).toml --only lock,design,bench --out $(SIGNOFF_ROOT)/$(1).ci
+endef
