@@ -1,0 +1,24 @@
+# ============================================================================
+# irc_shift.sdc
+# Block constraints, scan shift mode
+# ============================================================================
+
+set sdc_folder [file dirname [file normalize [info script]]]
+source $sdc_folder/irc_kit.sdc
+
+set ::irc::mode          shift
+set ::irc::prefixes      {""}
+set ::irc::input_offset  0.0
+set ::irc::output_offset 0.0
+
+source $sdc_folder/irc_clocks.sdc
+
+# Shift mode holds the scan multiplexers on their scan inputs and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift mode passes the reset pins around their synchronizers
+set_case_analysis 1 [get_ports scan_mode]
+
+source $sdc_folder/irc_environment.sdc
+source $sdc_folder/irc_ports.sdc
+source $sdc_folder/irc_resets.sdc

@@ -1,0 +1,290 @@
+.. ==========================================================================
+.. constraints.rst
+.. Loches-IRC timing constraints and budgets
+.. ==========================================================================
+
+=============================
+Loches-IRC timing constraints
+=============================
+
+1. Clocks
+=========
+
+Both clocks are created on their own ports in every constraint file and are
+timed together. ``reg_clk`` has twice the period of ``clk``, and the rising
+edges of both lie at time 0, so every path between the two clocks is an
+ordinary synchronous path of one core period. The scan shift mode runs both
+clocks at the shift period. The following table gives the clocks of each mode.
+
+.. table:: Clock periods
+
+   =======  ===========  ===============  ===============
+   Mode     Clock        ASAP7            IHP SG13G2
+   =======  ===========  ===============  ===============
+   func     ``clk``      1,000 ps         5.208 ns
+   func     ``reg_clk``  2,000 ps         10.416 ns
+   shift    ``clk``      10,000 ps        40.000 ns
+   shift    ``reg_clk``  10,000 ps        40.000 ns
+   =======  ===========  ===============  ===============
+
+The ASAP7 constraints are written in picoseconds and femtofarads, and the IHP
+constraints in nanoseconds and picofarads, which are the units of each kit's
+Liberty files.
+
+2. Uncertainty and derates
+==========================
+
+2.1 Clock uncertainty
+---------------------
+
+Setup uncertainty is 3% of each clock's own period, and hold uncertainty is
+8 ps on ASAP7 and 50 ps on IHP. Where 3% of the period is not a whole
+picosecond, the value is rounded up. The values are given in the following
+table.
+
+.. table:: Uncertainty of each clock
+
+   =======  ===========  ============  ==========  ==========  =========
+   Mode     Clock        ASAP7 setup   ASAP7 hold  IHP setup   IHP hold
+   =======  ===========  ============  ==========  ==========  =========
+   func     ``clk``      30 ps         8 ps        157 ps      50 ps
+   func     ``reg_clk``  60 ps         8 ps        313 ps      50 ps
+   shift    both         300 ps        8 ps        1,200 ps    50 ps
+   =======  ===========  ============  ==========  ==========  =========
+
+2.2 Skew between the two clocks at the ports
+--------------------------------------------
+
+The chip divides ``reg_clk`` from ``clk`` and brings both to every instance
+through separate branches of its clock tree. Their rising edges therefore
+reach the block's two clock ports with some difference in time, which neither
+clock's uncertainty covers. This document sets that difference to at most
+20 ps on ASAP7 and 150 ps on IHP. Each figure is a quarter of the block's own
+skew limit (80 ps and 0.6 ns), a residue that the chip can reach by building
+the two branches alike, and it takes 2.0% and 2.9% of the core period. The
+figure is a requirement on the chip and is repeated in the integration notes.
+
+The difference is added to the uncertainty of every path between the two
+clocks, in setup and in hold, so that the flow repairs those paths to it. The
+capturing clock's own setup uncertainty is the base. The following table
+gives the uncertainty between the clocks.
+
+.. table:: Uncertainty between ``clk`` and ``reg_clk``
+
+   =======  ========================  ======  =========  ==========
+   Mode     Path                      Check   ASAP7      IHP SG13G2
+   =======  ========================  ======  =========  ==========
+   func     ``clk`` to ``reg_clk``    setup   80 ps      463 ps
+   func     ``reg_clk`` to ``clk``    setup   50 ps      307 ps
+   func     both directions           hold    28 ps      200 ps
+   shift    both directions           setup   320 ps     1,350 ps
+   shift    both directions           hold    28 ps      200 ps
+   =======  ========================  ======  =========  ==========
+
+2.3 On-chip variation
+---------------------
+
+Every cell and net delay is derated by 5%, early by 0.95 and late by 1.05, on
+clock and data paths alike.
+
+3. Port budgets
+===============
+
+3.1 Functional mode
+-------------------
+
+Each budget is the external delay that the block leaves to its neighbour, as
+a share of the period of the clock named. It counts from the mean arrival of
+that clock at the block's registers, as the sign-off command measures it once
+the clock tree is built. Before the tree, the budget counts from the clock
+port. Every minimum delay is 0. The budgets are given in the following table.
+
+.. table:: Functional port budgets
+
+   ===========================  ===========================================  ===========  =====  ==========  ==========
+   Interface                    Ports                                        Clock        Share  ASAP7       IHP SG13G2
+   ===========================  ===========================================  ===========  =====  ==========  ==========
+   Pass-through in              ``pt_in_valid``, ``pt_in_data``              ``clk``      50%    500 ps      2.604 ns
+   Pass-through out             ``pt_out_valid``, ``pt_out_data``            ``clk``      50%    500 ps      2.604 ns
+   Branch inputs                ``br0_*``, ``br1_*``, both directions        ``clk``      55%    550 ps      2.865 ns
+   Symbol output                ``sym_*``, both directions                   ``clk``      45%    450 ps      2.344 ns
+   Register access              ``cfg_*``, both directions                   ``reg_clk``  40%    800 ps      4.167 ns
+   Scan chains 0 to 6           ``scan_in[6:0]``, ``scan_out[6:0]``          ``clk``      50%    500 ps      2.604 ns
+   Scan chain 7                 ``scan_in[7]``, ``scan_out[7]``              ``reg_clk``  50%    1,000 ps    5.208 ns
+   ===========================  ===========================================  ===========  =====  ==========  ==========
+
+The shares of the pass-through, branch, symbol and register interfaces are the
+specification's. The register interface is on ``reg_clk``, the clock of its
+registers, so its budget counts from that clock at the boundary. Chain 7 holds
+the register domain's flops and takes ``reg_clk`` for the same reason. The scan
+ports are the project's choice. They keep half of their clock's period
+outside, the share of the pass-through, which leaves the flow room for the hold
+buffers that shift needs.
+
+3.2 Shift mode
+--------------
+
+In the shift mode every port keeps the share of the table above, taken of the
+shift period. Outputs change during shift, and the reset pins reach the
+handshake outputs while the synchronizers are bypassed, so all ports are
+constrained in this mode too.
+
+3.3 Drivers and loads
+---------------------
+
+Every input, the clocks included, is driven by ``BUFx4_ASAP7_75t_R`` on ASAP7
+and by ``sg13g2_buf_4`` on IHP. Every output drives 4 fF on ASAP7 and 10 fF on
+IHP. The hand-off timing views are written without the drivers, because a
+driver on the clock port would be counted into every arc of the views.
+
+4. Resets
+=========
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Each enters a
+two-flop synchronizer of its own domain, which synchronizes both the assertion
+and the release. A pin has no budget of its own. Its paths are bounded by a
+maximum delay of one core period, counted from the pin without clock latency,
+and have no hold check, because a synchronizer takes either value at any edge.
+The bound is 1,000 ps on ASAP7 and 5.208 ns on IHP in the functional mode, and
+one shift period in the shift mode. Each pin is given an input delay of 0 on
+its own clock, so that the bounded paths start from a clocked point.
+
+In the shift mode ``scan_mode`` passes each pin around its synchronizer, and
+the pin then reaches the reset logic and the handshake outputs directly. The
+sign-off configuration therefore lists the reset crossings of the functional
+mode as synchronizers and those of the shift mode as held by the tester.
+
+5. Modes
+========
+
+The sign-off modes hold the test controls by case analysis. The constraint
+file of the flow leaves them free, so that placement and routing repair the
+functional and the shift paths in one pass. The following table gives the
+controls in each file.
+
+.. table:: Test controls by mode
+
+   ==============  ==================  =========  ===========  =============================================
+   File            Use                 scan_en    scan_mode    Clocks
+   ==============  ==================  =========  ===========  =============================================
+   irc_func.sdc    sign-off, func      0          0            functional periods
+   irc_shift.sdc   sign-off, shift     1          1            shift period
+   irc_flow.sdc    placement, routing  timed      not timed    functional periods
+   ==============  ==================  =========  ===========  =============================================
+
+In the flow's file ``scan_en`` is an input on ``clk`` with half the period
+outside, so that its buffer tree to the scan multiplexers and clock gates is
+built and timed. ``scan_mode`` starts no timed path there, because it changes
+only between test sessions and each of its values is timed as a mode of its
+own. The pair's files follow the same arrangement.
+
+6. Pair level
+=============
+
+The pair holds two abutted instances in a ring of port buffers and has no
+registers of its own. Its port budgets therefore count from its clock ports.
+An instance's registers see the clock later than the pair's clock port by the
+ring's clock delay and the block's insertion delay, and the pair's budgets
+are the block's, moved by that sum. The latest input arrival grows by it, and
+the latest output requirement shrinks by it. The minimum delays stay 0,
+because the fast corner's insertion delay is shorter than the slow one's, and
+the ring leaves room for the input hold buffers that make up the difference.
+
+Until the block is routed, the sum is the planned figure of the following
+table. The measured insertion delay of the routed block replaces the planned
+one through the variables of section 8, and the pair's own budgets in its
+sign-off configuration then follow.
+
+.. table:: Planned clock delays of the pair
+
+   ==================================  ==========  ==========
+   Delay                               ASAP7       IHP SG13G2
+   ==================================  ==========  ==========
+   Block insertion delay, planned      300 ps      2.000 ns
+   Ring clock delay, planned           30 ps       0.250 ns
+   Sum                                 330 ps      2.250 ns
+   Specification's insertion limit     350 ps      2.700 ns
+   ==================================  ==========  ==========
+
+The resulting functional budgets of the pair are given in the following
+table. Names with ``c*_`` stand for the ports of both instances.
+
+.. table:: Functional port budgets of the pair, planned
+
+   ============================  ===========  ==============  ===============  ==============  ===============
+   Ports                         Clock        ASAP7 input     ASAP7 output     IHP input       IHP output
+   ============================  ===========  ==============  ===============  ==============  ===============
+   ``pt_in_*``, ``pt_out_*``     ``clk``      830 ps          170 ps           4.854 ns        0.354 ns
+   ``c*_br0_*``, ``c*_br1_*``    ``clk``      880 ps          220 ps           5.115 ns        0.615 ns
+   ``c*_sym_*``                  ``clk``      780 ps          120 ps           4.594 ns        0.094 ns
+   ``c*_cfg_*``                  ``reg_clk``  1,130 ps        470 ps           6.417 ns        1.917 ns
+   ``c*_scan_*``, chains 0 to 6  ``clk``      830 ps          170 ps           4.854 ns        0.354 ns
+   ============================  ===========  ==============  ===============  ==============  ===============
+
+The symbol output of the IHP pair keeps 94 ps outside at the planned figures.
+The chip's registers on that interface are balanced to the instances'
+registers, so this is the time that remains after the clock has travelled
+2.25 ns into the pair.
+
+7. Exceptions
+=============
+
+Every exception of the constraints is listed in the following table with its
+reason. No false path covers a whole clock or a whole set of ports, and no path
+inside one clock is a multicycle path.
+
+.. table:: Timing exceptions
+
+   =======================================================  =================  ================================================================
+   Exception                                                Files              Reason
+   =======================================================  =================  ================================================================
+   ``set_case_analysis 0`` on ``scan_en``                   func               The scan multiplexers select their functional inputs
+   ``set_case_analysis 0`` on ``scan_mode``                 func               The resets pass through their synchronizers
+   ``set_case_analysis 1`` on ``scan_en``                   shift              The scan multiplexers select their scan inputs and the clock gates are open
+   ``set_case_analysis 1`` on ``scan_mode``                 shift              The reset pins bypass their synchronizers, as in test
+   ``set_max_delay -ignore_clock_latency`` from the resets  all                Asynchronous pins into synchronizers, bounded by one core period
+   ``set_false_path -hold`` from the resets                 all                A synchronizer takes either value at any edge
+   ``set_false_path -from scan_mode``                       flow               A static test select, whose values are timed as sign-off modes
+   =======================================================  =================  ================================================================
+
+The uncertainty between the clocks (section 2.2) adds margin and removes no
+path, so it is not an exception.
+
+8. Files and variables
+======================
+
+The constraints are arranged by clock and interface. Each mode file sets the
+mode and reads the shared parts listed in the following table.
+
+.. table:: Constraint files
+
+   ====================  ================================================================
+   File                  Contents
+   ====================  ================================================================
+   irc_kit.sdc           Kit values, caller settings and the share of a period
+   irc_clocks.sdc        Clocks, uncertainty, skew between the clocks, derates
+   irc_environment.sdc   Drivers and loads
+   irc_ports.sdc         Port budgets by interface, for the block and the pair
+   irc_resets.sdc        Reset bounds
+   irc_func.sdc          Block, functional mode
+   irc_shift.sdc         Block, shift mode
+   irc_flow.sdc          Block, placement and routing
+   pair_func.sdc         Pair, functional mode
+   pair_shift.sdc        Pair, shift mode
+   pair_flow.sdc         Pair, placement and routing
+   ====================  ================================================================
+
+The caller selects the kit and the optional settings by a Tcl variable or by
+the environment variable of the same name in capitals. The variables are
+listed in the following table.
+
+.. table:: Variables read by the constraints
+
+   ==========================================  ==========================================================
+   Variable                                    Meaning
+   ==========================================  ==========================================================
+   ``irc_kit``, ``IRC_KIT``                    ``asap7`` or ``ihp``, required
+   ``irc_views``, ``IRC_VIEWS``                1 to leave out the drivers, for the hand-off views
+   ``irc_insertion``, ``IRC_INSERTION``        Measured insertion delay of the block, in the kit's unit
+   ``irc_ring_delay``, ``IRC_RING_DELAY``      Measured clock delay of the pair's ring, in the kit's unit
+   ==========================================  ==========================================================

@@ -1,0 +1,107 @@
+# ============================================================================
+# irc_ihp.toml
+# Loches-IRC block sign-off, IHP product
+# ============================================================================
+
+include = "signoff/irc_ihp.limits.toml"
+design  = "designs/irc_ihp.json"
+
+# The chip divides reg_clk from clk, with rising edges that coincide
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/synth/irc_ihp/loches_irc.v"
+def   = "build/pnr/irc_ihp/final.def"
+gds   = "build/pnr/irc_ihp/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irc_func.sdc"]
+vars = { IRC_KIT = "ihp" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irc_shift.sdc"]
+vars = { IRC_KIT = "ihp" }
+
+# ----------------------------------------------------------------------------
+# Port environment and the project's own budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports keep half of their clock's period outside in both modes
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Shift keeps the functional shares of the shift period
+[[timing.port]]
+name       = "pt_in_*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+
+[[timing.port]]
+name       = "pt_out_*"
+modes      = ["shift"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["br0_*", "br1_*"]
+modes      = ["shift"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = "sym_*"
+modes      = ["shift"]
+input_pct  = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name       = "cfg_*"
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode passes the reset pins around their synchronizers, and the tester holds them steady through shift"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
