@@ -181,9 +181,21 @@ module irc_combiner
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has acted, since the state before it is undefined
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // The held x and index rely on the symbol spacing
   for (genvar d = 1; d < SYMBOL_CYCLES; d++) begin : g_spacing
-    symbol_spacing : assert property (@(posedge clk) disable iff (rst)
+    symbol_spacing : assert property (@(posedge clk) disable iff (rst || !reset_seen)
       sym_valid |-> !$past(sym_valid, d));
   end
 `endif

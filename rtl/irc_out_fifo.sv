@@ -92,8 +92,20 @@ module irc_out_fifo
   assign sym_tvalid = tvalid_q & ~rst;
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has acted, since the state before it is undefined
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // Credits in the regressor keep the FIFO from overflowing
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(out_valid && count == 2'(ENTRIES) && !pop));
 `endif
 

@@ -123,8 +123,20 @@ module irc_regressor
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has acted, since the state before it is undefined
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // Credits
-  credit_bound : assert property (@(posedge clk) disable iff (rst)
+  credit_bound : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     credits <= 3'(OUT_FIFO_DEPTH));
 `endif
 

@@ -281,6 +281,20 @@ module irc_sequencer
   end
 
   // Schedule hazards
+`ifndef SYNTHESIS
+  // The checks start once the reset has acted, since the state before it is undefined
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   function automatic logic reads_component(int component, logic [4:0] at);
     logic hit;
 
@@ -297,14 +311,14 @@ module irc_sequencer
   endfunction
 
   for (genvar register = 0; register < QR_DATA_MAX; register++) begin : data_check
-    assert property (@(posedge clk) disable iff (rst) $onehot0(data_write[register]));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(data_write[register]));
   end
 
   for (genvar register = 0; register < QR_DIRECTION_MAX; register++) begin : direction_check
-    assert property (@(posedge clk) disable iff (rst) $onehot0(direction_write[register]));
+    assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(direction_write[register]));
   end
 
-  assert property (@(posedge clk) disable iff (rst) $onehot0(wb_select));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(wb_select));
 
   // An R component is written 12 cycles after its read and read again only after the write
   for (genvar component = 0; component < 28; component++) begin : recursion_check
@@ -322,9 +336,11 @@ module irc_sequencer
         end
       end
 
-      assert property (@(posedge clk) disable iff (rst) r_write[component] |-> read_history[12]);
-      assert property (@(posedge clk) disable iff (rst) read_now |-> !(|read_history));
+      assert property (@(posedge clk) disable iff (rst || !reset_seen) r_write[component] |-> read_history[12]);
+      assert property (@(posedge clk) disable iff (rst || !reset_seen) read_now |-> !(|read_history));
     end
   end
+
+`endif
 
 endmodule

@@ -373,9 +373,11 @@ module irc_weight_solver (
 
   // A result is published at the second publication strobe after its
   // opening symbol, so that the first solve after a restart is not taken
-  // early when symbols come slowly. A snapshot always completes before the
-  // next opening, so one flag serves the job being captured.
+  // early when symbols come slowly. The flag of the snapshot being captured
+  // passes to the solve at its start, because with one rotation engine the
+  // next opening can come before the solve ends.
   logic job_aged;
+  logic solve_aged;
   logic pending_aged;
 
   assign publish_take = publish_strobe & pending_valid & pending_aged;
@@ -389,12 +391,20 @@ module irc_weight_solver (
   end
 
   always_ff @(posedge clk) begin
+    if (solve_start) begin
+      solve_aged <= job_aged | publish_strobe;
+    end else if (publish_strobe) begin
+      solve_aged <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst | restart) begin
       pending_valid <= 1'b0;
       pending_aged  <= 1'b0;
     end else if (solve_done) begin
       pending_valid <= 1'b1;
-      pending_aged  <= job_aged | publish_strobe;
+      pending_aged  <= solve_aged | publish_strobe;
     end else if (publish_take) begin
       pending_valid <= 1'b0;
     end else if (publish_strobe) begin
@@ -432,8 +442,20 @@ module irc_weight_solver (
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // The checks start once the reset has acted, since the state before it is undefined
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
   // The next opening row must not overwrite the bank while it is solved
-  snapshot_overlap : assert property (@(posedge clk) disable iff (rst)
+  snapshot_overlap : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(capture_valid && (busy || solve_start)));
 `endif
 
