@@ -1,0 +1,115 @@
+# ============================================================================
+# Makefile
+# Loches-IRC build, verification and sign-off
+# ============================================================================
+
+THREADS ?= 4
+CONFIGS  = irc_asap7 irc_ihp pair_asap7 pair_ihp
+KITS     = asap7 ihp
+
+# Layout of one configuration, for the flow's own targets
+KIT     ?= asap7
+BLOCK   ?= irc
+TOP      = $(if $(filter pair,$(BLOCK)),loches_irc_pair,loches_irc)
+NETLIST ?= build/synth/$(BLOCK)_$(KIT)/$(TOP).v
+SDC     ?= constraints/$(BLOCK)_flow.sdc
+IRC_KIT  = $(KIT)
+export IRC_KIT
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help cases bench ci signoff $(addprefix synth-,$(KITS)) $(addprefix pnr-,$(KITS))
+
+help:
+	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
+	@echo "         pnr-asap7 pnr-ihp signoff-CONFIG signoff ci"
+	@echo "configs: $(CONFIGS)"
+
+# ----------------------------------------------------------------------------
+# Model and test cases
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Testbench on the RTL
+# ----------------------------------------------------------------------------
+
+BENCH_CONFIG ?= irc_asap7
+BENCH_DIR     = build/bench/$(BENCH_CONFIG)
+BENCH_TOP     = $(shell python3 -c 'import json; print(json.load(open("designs/$(BENCH_CONFIG).json"))["bench"]["top"])')
+BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BENCH_CONFIG).json"))["bench"]["files"]))')
+# The quick bench takes the clock gate's own latch model in place of the kit
+# cell, whose model the simulator cannot read on IHP. Sign-off's bench run
+# builds the kit cells.
+BENCH_PERIOD  = $(shell python3 -c 'import json; print(json.load(open("designs/$(BENCH_CONFIG).json"))["clocks"][0]["period_ns"])')
+
+$(BENCH_DIR)/bench: $(BENCH_FILES) designs/$(BENCH_CONFIG).json
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
+	    $(addprefix -D,$(filter-out IRC_ASAP7 IRC_IHP,$(call config_defines,$(BENCH_CONFIG)))) -Mdir $(BENCH_DIR) -o bench \
+	    $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
+
+bench: $(BENCH_DIR)/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/$(BENCH_CONFIG).json"))["bench"]["plusargs"]))' \
+	    | while read -r plusargs; do \
+	        name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
+	        $(BENCH_DIR)/bench $$plusargs +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	        if grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; \
+	        then echo "pass $$name"; \
+	        else echo "FAIL $$name"; touch $(BENCH_DIR)/failed; fi; \
+	    done
+	@test ! -e $(BENCH_DIR)/failed || (rm $(BENCH_DIR)/failed; exit 1)
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence
+# ----------------------------------------------------------------------------
+
+$(foreach config,$(CONFIGS),$(eval $(call synth_rules,$(config))))
+
+synth-asap7: build/synth/irc_asap7/loches_irc.v
+synth-ihp:   build/synth/irc_ihp/loches_irc.v
+synth-pair-asap7: build/synth/pair_asap7/loches_irc_pair.v
+synth-pair-ihp:   build/synth/pair_ihp/loches_irc_pair.v
+
+# EQUIV_NETLIST_CONFIG names another netlist, such as the flow's placed one
+$(foreach config,$(CONFIGS),$(eval $(call equiv_rules,$(config),$(or $(EQUIV_NETLIST_$(config)),$(SYNTH_ROOT)/$(config)/$(call config_top,$(config)).v))))
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The flow's stages run for one kit and block at a time
+PNR_TARGET ?= pnr-route
+
+$(addprefix pnr-,$(KITS)): pnr-%:
+	$(MAKE) $(PNR_TARGET) KIT=$* BLOCK=irc
+
+pnr-pair-asap7 pnr-pair-ihp: pnr-pair-%:
+	$(MAKE) $(PNR_TARGET) KIT=$* BLOCK=pair
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The early check reads the placed DEF where the flow has written one
+early_input = $(firstword $(wildcard build/pnr/$(1)/4_place.def) $(SYNTH_ROOT)/$(1)/$(call config_top,$(1)).v)
+
+$(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_input,$(config)))))
+
+signoff: $(addprefix signoff-,$(CONFIGS))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: $(addprefix ci-,$(CONFIGS))
+	$(MAKE) synth-asap7 synth-ihp synth-pair-asap7 synth-pair-ihp
+	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET=pnr-place
+	$(MAKE) equiv-irc_asap7 EQUIV_NETLIST_irc_asap7=build/pnr/irc_asap7/4_place.v
+	$(MAKE) equiv-irc_ihp EQUIV_NETLIST_irc_ihp=build/pnr/irc_ihp/4_place.v
+	$(MAKE) $(addprefix early-,$(CONFIGS))

@@ -1,0 +1,322 @@
+.. ============================================================================
+.. testbench.rst
+.. Top-level testbenches of the block and the pair
+.. ============================================================================
+
+===========
+Testbenches
+===========
+
+The block testbench ``loches_irc_tb`` checks ``loches_irc`` at its ports
+against the reference model and against the rules of the interface
+specification. It was written from the specification alone. It drives the two
+branch streams and the register port, reads back every output symbol and every
+published weight set, and compares them bit for bit with the case files that
+the model writes. The pair testbench ``loches_irc_pair_tb`` checks two abutted
+instances in the same way. Both are self-checking. A run ends with the line
+``BENCH PASS``, or stops at the first mismatch with a line that starts with
+``BENCH FAIL`` and gives the case, the item, the expected and the received
+value and the ``clk`` edge.
+
+1 Structure
+===========
+
+1.1 Files
+---------
+
+The testbench files are listed in the following table.
+
+===============================  ==============================================
+File                             Content
+===============================  ==============================================
+``tb/irc_tb_pkg.sv``             Register addresses, reset values, field masks,
+                                 the write model of the RW registers
+``tb/loches_irc_tb.sv``          Block testbench, instance ``dut``
+``tb/loches_irc_pair_tb.sv``     Pair testbench, instance ``dut``
+===============================  ==============================================
+
+1.2 Clocks and sampling
+-----------------------
+
+``clk`` has the period given by the plusarg ``+period_ns`` (1.0 ns when it is
+absent). ``reg_clk`` has twice that period, and its rising edges are the
+even-numbered rising edges of ``clk``. Every input is driven at a falling edge
+of ``clk`` and every output is read at a falling edge. Since all outputs of the
+block are registered and change only after a rising edge, the testbench sees
+the same values in every simulator and at gate level with zero delays. A
+transfer is counted when valid and ready are both high at the falling edge
+before a rising edge.
+
+1.3 Stimulus
+------------
+
+The branch drivers send the case's samples at one sample every 4 cycles on
+both branches, on a common grid of sample slots. Skew is made by sending a
+number of filler samples (random data, ``tuser`` low) ahead of the case on one
+branch, and a phase within a sample by delaying one branch by 1 to 7 cycles. A
+filler can carry a marker of its own, which models a marker left over from a
+frame that a reset cut off. In the back-pressure runs the slots are 1 to 7
+cycles apart at random, so the input also comes in bursts. A sample that waits
+for ``tready`` is held unchanged. Data and ``tuser`` are random while
+``tvalid`` is low.
+
+The register writes of a case are issued as the case file states. A write with
+a symbol number is issued once the first sample of that symbol has been taken
+on branch 0. Between writes the testbench reads SOLVES. When it has advanced,
+the eight WEIGHT registers are read and compared with the next set in the
+case's ``weights.mem``, and STATUS must show the weights as valid. At the end
+of a case the counters ROWS_ABSORBED, ROWS_DROPPED and SYMBOLS, the number of
+publications and the FLOOR_HIT bit are compared with the case's ``meta.mem``.
+
+Before a case starts, CONTROL, DELTA, FLOOR and the pilot words are written
+with their reset values, followed by the writes that the case places before
+the stream. Every case starts right after a core reset, so that the counters
+start at 0 and the first opening symbol is a restart.
+
+``pt_in_valid`` and ``pt_in_data`` take random values in every cycle of every
+run, including resets.
+
+1.4 Checks made in every cycle
+------------------------------
+
+The checks listed in the following table run in every cycle of every run.
+
+.. list-table:: Checks in every cycle
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Check
+   * - Pass-through
+     - ``pt_out_valid`` and ``pt_out_data`` equal the inputs of the cycle
+       before (one cycle in the block, two in the pair)
+   * - Core in reset
+     - ``br0_tready``, ``br1_tready`` and ``sym_tvalid`` are 0 from the second
+       rising edge at which ``rst_n`` is low until the second rising edge at
+       which it is high again
+   * - Register file in reset
+     - ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+       ``cfg_rvalid`` are 0 in the same window of ``reg_clk`` edges
+   * - Unknown outputs
+     - No handshake output is unknown once both resets have acted
+   * - Symbol output
+     - A symbol offered is held until it is taken, each symbol matches the
+       next expected one, and no symbol comes beyond the expected number
+   * - AXI4-Lite responses
+     - Every response follows a request, each request gets exactly one
+       response, responses are OKAY and are held until taken, and
+       ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are low while a
+       response of their kind is pending
+
+A watchdog ends a run that passes 600,000 cycles (``+max_cycles``), and every
+wait has its own limit.
+
+2 Runs
+======
+
+2.1 Block runs
+--------------
+
+The block testbench has ten runs, selected by ``+test``. Each reads its case
+from ``tests/cases/NAME`` (``+cases`` gives another folder, ``+case`` another
+case). With one rotation engine (``IRC_ROTATORS`` defined as 1, or
+``+rotators=1``) the cases with the suffix ``_r1`` are read. The runs are
+listed in the following table with the review findings of the design review
+that each covers.
+
+.. list-table:: Block runs
+   :header-rows: 1
+   :widths: 13 12 57 18
+
+   * - Plusargs
+     - Case
+     - Checks
+     - Review finding
+   * - ``+test=workload``
+     - workload
+     - Reset values of every register, then the full case in acquisition and
+       tracking with ``sym_tready`` high: every symbol and every weight set
+       bit-exact, the counters at the end. Prints ``FIGURE symbol_cycles``
+       (mean cycles between output symbols over the case) and
+       ``FIGURE update_cycles`` (cycles between two reads of ROWS_ABSORBED
+       at a quarter and three quarters of the case, divided by the rows
+       absorbed between them).
+     - 1, 2, 3, 4, 9
+   * - ``+test=resets``
+     - restart
+     - ``reg_rst_n`` alone for 8 ``reg_clk`` cycles during tracking and during
+       a read, an access in the first cycle after it (write and read in one
+       cycle, taken at the first edge the specification allows), the
+       registers written again, and the case going on bit-exact with the
+       counters unchanged. ``rst_n`` alone for 16 cycles in mid-traffic,
+       released once on each parity of ``reg_clk``, with a counter read
+       during the reset (0) and in the first cycle after it (0), the case's
+       first marker offered in the first cycle after it, the full case
+       bit-exact with its counters, and FLOOR_HIT set by a solve, held and
+       cleared by command. Both resets together in mid-traffic, a write and
+       a read in the first cycle after them, fillers taken from the first
+       cycle, every register at its reset value, and the full case bit-exact.
+     - 5, 6
+   * - ``+test=random``
+     - workload
+     - 600 cycles of random values on every input, with reset pulses shorter
+       than the minimum and ``scan_en`` toggling, then both resets at their
+       minimum length, every register at its reset value, and 160 symbols
+       bit-exact. Then, in each of 8 cycles around a transfer between the
+       clocks: ``rst_n`` against a start-tracking command (80 symbols
+       bit-exact in acquisition after it), ``rst_n`` against a read of
+       ROWS_ABSORBED (0 when the internal reset rises at or before the
+       address handshake, the value before the reset otherwise),
+       ``reg_rst_n`` against the same read (no stray response, registers at
+       reset values, the counter kept), and ``reg_rst_n`` against a
+       start-tracking command (acts exactly when ``cfg_bvalid`` rose before
+       the internal reset).
+     - 16
+   * - ``+test=skew``
+     - workload
+     - 200 symbols bit-exact at skew 0, at 8 samples with either branch late,
+       and with one branch 2 or 3 cycles late within a sample. Skew of 9
+       samples on either branch over two frames: STATUS ``aligned`` stays 0,
+       no symbol, no row. A marker of a cut-off frame on one branch in the
+       first cycle after a core reset, the next frame's markers 1274 and
+       1280 samples later: 200 symbols bit-exact.
+     - 15, 19
+   * - ``+test=backpressure``
+     - workload
+     - 1600 symbols with random ``sym_tready`` (changing duty cycle and long
+       low stretches that fill the branch FIFOs), random input gaps, and
+       random ``cfg_bready`` and ``cfg_rready``. Then 800 symbols with
+       ``sym_tready`` held high and a skew of 3 samples. Every symbol once,
+       in order and bit-exact.
+     - 4, 19
+   * - ``+test=regs``
+     - workload
+     - Reset values, field masks and the k clamp for k = 0 to 15, byte strobes
+       in all 16 combinations on CONTROL, DELTA, FLOOR and PILOT0, AW before W
+       and W before AW by 0 to 3 cycles, writes to read-only, unmapped and
+       unaligned addresses, a read and a write of one register in one cycle
+       (old value) and of two registers, 40 accesses with random response
+       readies, COMMAND reading 0 and acting only with byte 0 (FLOOR_HIT),
+       start tracking, return to acquisition and restart (weights cleared).
+     -
+   * - ``+test=restart``
+     - restart
+     - Full case bit-exact: a restart command away from a marker, a new
+       delta, tracking again.
+     - 6, 18
+   * - ``+test=config``
+     - config
+     - Full case bit-exact: every QAM order and k changes, including written
+       values that are clamped.
+     -
+   * - ``+test=fullscale``
+     - fullscale
+     - Full case bit-exact: faint, clipped and all-zero input, FLOOR_HIT.
+     -
+   * - ``+test=branchloss``
+     - branchloss
+     - Full case bit-exact: branch 1 lost, weights of low r_ii set to 0.
+     - 17
+
+2.2 Pair run
+------------
+
+The pair testbench has one run, ``+test=workload``. Instance ``u_irc0`` runs
+the workload case with ``sym_tready`` high, and ``u_irc1`` runs the restart
+case with branch 1 five samples late and ``sym_tready`` high 60% of the time
+(``+case0`` and ``+case1`` choose other cases). Both instances' symbols, weight
+sets and final counters are compared with their cases, and the pass-through
+must have a latency of exactly two cycles in every cycle. The run prints
+``FIGURE symbol_cycles`` of ``u_irc0``.
+
+3 Running
+=========
+
+The sign-off command builds each testbench with Verilator (``--binary
+--timing``) from the file lists of the design files and runs it from the
+repository's root, once for each run's plusargs with ``+period_ns`` added. A
+run by hand takes the same form, for example::
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module loches_irc_tb \
+       -Mdir build/bench/obj -o loches_irc_tb FILES
+   build/bench/obj/loches_irc_tb +test=resets +period_ns=1.0
+
+Here FILES are the bench files of the design file, in their order. The
+four-state simulator runs the same files and plusargs, as the tools' README
+describes. For a random start state in Verilator the build also needs
+``--x-initial unique`` and the run ``+verilator+rand+reset+2``. Without them
+the random run's own random phase still sets the state.
+
+4 Results
+=========
+
+The runs were measured on the RTL with two rotation engines, in Verilator 5
+with a ``clk`` period of 1.0 ns. The results are given in the following table.
+
+.. table:: Block runs on the RTL
+
+   ================  ==========  ==========  ==================================
+   Run               Cycles      Seconds     Result
+   ================  ==========  ==========  ==================================
+   workload          62,297      0.25        pass
+   resets            107,317     0.41        pass
+   random            14,005      0.07        fail, see section 5
+   skew              48,479      0.19        pass
+   backpressure      23,421      0.10        pass
+   regs              9,857       0.05        pass
+   restart           26,141      0.11        pass
+   config            36,383      0.14        pass
+   fullscale         15,905      0.06        pass
+   branchloss        26,147      0.10        pass
+   ================  ==========  ==========  ==================================
+
+The ten runs take about 1.5 seconds together. The workload run is the one whose
+switching activity gives the block's power. The workload gives
+``FIGURE symbol_cycles 8.000`` and ``FIGURE update_cycles 16.000``. The pair run
+takes 61,945 cycles and 0.43 seconds and passes. The resets and workload runs
+also pass at a ``clk`` period of 5.208 ns. Built with ``--x-initial unique``
+and run with ``+verilator+rand+reset+2`` from two seeds, every run gives the
+same result, once the RTL's own assertions are switched off (see section 5).
+The four-state simulator gives the same results.
+
+Each of the following faults, put into a copy of the RTL, made the named run
+fail. They show that the checks can fail.
+
+=======================================================  ==============
+Fault                                                    Failing run
+=======================================================  ==============
+A second register in the pass-through                    workload
+Held marker expires one sample late (skew 9 aligns)      skew
+Held marker expires one sample early (skew 8 fails)      skew
+Output register loaded whatever ``sym_tready`` is        backpressure
+One bit of the pass-through data inverted                resets
+=======================================================  ==============
+
+5 Open items
+============
+
+The random run fails on the RTL. When the core reset is first seen low at the
+same ``reg_clk`` edge as the address handshake of a ROWS_ABSORBED read, the
+core's internal reset rises one ``clk`` edge after the handshake. The interface
+specification then requires the value before the reset, and the RTL returns
+0. The run stops at this check, so its later steps do not run until the RTL or
+the specification is changed.
+
+Three concurrent assertions of the RTL (``credit_bound`` in
+``irc_regressor``, ``no_overflow`` in ``irc_out_fifo`` and ``snapshot_overlap``
+in ``irc_weight_solver``) fail at the first ``clk`` edges, before the resets
+have acted, when the registers start unknown or random. The four-state
+simulator then ends every run with a failure status although the testbench
+passes, and Verilator stops at the first of them when it starts from random
+values. The assertions need to be disabled until the core reset has acted.
+
+With one rotation engine (``IRC_ROTATORS`` 1, cases ``*_r1``) the workload,
+regs, restart, config, fullscale and branchloss runs pass, and the resets,
+random, skew and backpressure runs fail. After a reset, the weights of the
+first opening symbol are in force from symbol 48 only for some cycle phases of
+the stream against the core reset. With the workload case started 4 to 20
+cycles later than in the workload run, symbol 48 comes out as 0 instead of
+0xFBE7015B, and 0, 24 and 28 cycles pass. With random input gaps the
+published weights differ as well (publication 3, w1 imaginary part 0x439
+instead of 0x42D). The result of one rotation engine thus depends on the
+input's cycle phase, which the specification excludes.
