@@ -104,6 +104,10 @@ endef
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The pair's RTL is the block's, so its mutants are drawn at the block alone
+CI_CHECKS_irc  = lock,design,bench,mutants
+CI_CHECKS_pair = lock,design,bench
+
 # config, input of the early run
 define signoff_rules
 .PHONY: early-$(1) signoff-$(1) ci-$(1)
@@ -114,5 +118,5 @@ signoff-$(1):
 	$(SIGNOFF_TOOL) run signoff/$(1).toml
 
 ci-$(1):
-	$(SIGNOFF_TOOL) run signoff/$(1).toml --only lock,design,bench --out $(SIGNOFF_ROOT)/$(1).ci
+	$(SIGNOFF_TOOL) run signoff/$(1).toml --only $(CI_CHECKS_$(call config_block,$(1))) --out $(SIGNOFF_ROOT)/$(1).ci
 endef
