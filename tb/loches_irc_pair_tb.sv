@@ -588,6 +588,19 @@ module loches_irc_pair_tb;
     fail($sformatf("watchdog after %0d cycles", max_cycles));
   end
 
+  // One process per instance, started together
+  event units_start;
+  bit   units_done [2];
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_unit
+    initial begin
+      units_done[unit] = 1'b0;
+      @(units_start);
+      run_instance(unit);
+      units_done[unit] = 1'b1;
+    end
+  end
+
   initial begin : main
     string suffix;
     string name;
@@ -632,10 +645,8 @@ module loches_irc_pair_tb;
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     ticks(4);
-    fork
-      run_instance(0);
-      run_instance(1);
-    join
+    -> units_start;
+    wait (units_done[0] && units_done[1]);
     $display("FIGURE symbol_cycles %0.3f", real'(sym_last[0] - sym_first[0]) / real'(sym_count[0] - 1));
     $display("FIGURE cycles %0d", edge_count);
     $display("BENCH PASS");

@@ -416,7 +416,11 @@ module loches_irc_tb;
   int          filler_pos        [2];
 
   function automatic int next_gap();
-    return (gap_mode == 0) ? 4 : $urandom_range(1, 7);
+    case (gap_mode)
+      0:       return 4;
+      1:       return $urandom_range(1, 7);
+      default: return 12;
+    endcase
   endfunction
 
   task automatic drive_branch(input int branch, input logic valid, input logic user, input logic [23:0] data);
@@ -1746,6 +1750,12 @@ module loches_irc_tb;
     ready_mode = 0;
     gap_mode   = 0;
     core_reset_pass(1, 800, 0, 3, -1, -1);
+
+    // Slow symbols after a core reset finish the first solve before the first
+    // publication symbol, which must still leave it to the second one.
+    gap_mode   = 2;
+    core_reset_pass(0, 120, 0, 0, -1, -1);
+    gap_mode   = 0;
   endtask
 
   task automatic run_regs();
