@@ -107,9 +107,12 @@ signoff: $(addprefix signoff-,$(CONFIGS))
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: $(addprefix ci-,$(CONFIGS))
-	$(MAKE) synth-asap7 synth-ihp synth-pair-asap7 synth-pair-ihp
-	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET=pnr-place
+# The block's placed netlist against the RTL
+.PHONY: equiv-placed
+equiv-placed:
 	$(MAKE) equiv-irc_asap7 EQUIV_NETLIST_irc_asap7=build/pnr/irc_asap7/4_place.v
 	$(MAKE) equiv-irc_ihp EQUIV_NETLIST_irc_ihp=build/pnr/irc_ihp/4_place.v
-	$(MAKE) $(addprefix early-,$(CONFIGS))
+
+# The whole of CI, as .ci/run calls it
+ci:
+	sh .ci/run
