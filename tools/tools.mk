@@ -120,3 +120,21 @@ signoff-$(1):
 ci-$(1):
 	$(SIGNOFF_TOOL) run signoff/$(1).toml --only $(CI_CHECKS_$(call config_block,$(1))) --out $(SIGNOFF_ROOT)/$(1).ci
 endef
+
+# ----------------------------------------------------------------------------
+# Four-state check of control outputs after reset
+# ----------------------------------------------------------------------------
+
+SIM_TOOL ?= poppy
+XCHECK_ROOT ?= build/xcheck
+
+# config
+define xcheck_rules
+.PHONY: xcheck-$(1)
+xcheck-$(1):
+	@mkdir -p $(XCHECK_ROOT)
+	@$(SIM_TOOL) sim $(addprefix -D ,$(filter IRC_ROTATORS%,$(call config_defines,$(1)))) \
+	    $(call config_files,$(1)) tests/xcheck/irc_xcheck_tb.sv --top irc_xcheck_tb --seed 1 \
+	    > $(XCHECK_ROOT)/$(1).log 2>&1; status=$$$$?; grep XCHECK $(XCHECK_ROOT)/$(1).log; \
+	    test $$$$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_ROOT)/$(1).log
+endef
