@@ -21,7 +21,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help cases bench ci signoff $(addprefix synth-,$(KITS)) $(addprefix pnr-,$(KITS))
+.PHONY: help cases bench xcheck ci signoff $(addprefix synth-,$(KITS)) $(addprefix pnr-,$(KITS))
 
 help:
 	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
@@ -78,6 +78,14 @@ synth-pair-ihp:   build/synth/pair_ihp/loches_irc_pair.v
 
 # EQUIV_NETLIST_CONFIG names another netlist, such as the flow's placed one
 $(foreach config,$(CONFIGS),$(eval $(call equiv_rules,$(config),$(or $(EQUIV_NETLIST_$(config)),$(SYNTH_ROOT)/$(config)/$(call config_top,$(config)).v))))
+
+# ----------------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------------
+
+$(foreach config,irc_asap7 irc_ihp,$(eval $(call xcheck_rules,$(config))))
+
+xcheck: xcheck-irc_asap7 xcheck-irc_ihp
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -302,3 +302,18 @@ The runs check the block at its ports only. Gate-level runs, coverage and
 mutants are run by the sign-off command on the same runs. No run compares a
 pilot write made during a stream with the model, since the symbol at which it
 first acts depends on the cycle of the write.
+
+6 Four-state check after reset
+==============================
+
+``tests/xcheck/irc_xcheck_tb.sv`` runs the block in the four-state simulator
+from unknown register values, with every input at its idle value. It holds
+both resets low for 32 ``clk`` cycles and releases them together, and then
+checks in each of 200 cycles that no valid, ready or response output of any
+interface, and no scan output, is unknown. It also checks the same outputs in
+reset once the synchronizers have acted. ``make xcheck`` runs it for both
+products' rotator counts and passes only on the line ``XCHECK PASS``.
+
+The check was seen to fail on a copy of the output FIFO whose valid register
+kept its value in reset. ``sym_tvalid`` was then unknown from the first cycle
+after the reset.
