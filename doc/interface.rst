@@ -286,8 +286,9 @@ on ``clk``, and chain 7 holds the register domain and is timed on ``reg_clk``.
 In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unconnected, and the
 chains are stitched after placement. ``scan_en`` and ``scan_mode`` are 0 in the
 functional mode and 1 in the shift mode. ``scan_mode`` changes only between
-test sessions. With ``scan_mode`` at 1 the internal reset of each domain
-follows its reset port without delay.
+test sessions. With ``scan_mode`` at 1 a low reset port asserts the internal
+reset of its domain without delay, and with the port high the internal reset
+is the synchronizer's last stage, which the chain loads.
 
 3. Resets
 =========

@@ -270,6 +270,23 @@ goes on for the other weights. The combiner then continues on the remaining
 branch when one branch fails. The reciprocal u is formed by a sequential
 restoring division, and one complex multiplier serves all products.
 
+The truncation of the CORDIC iterations adds a few LSB to every vectoring, so
+the diagonal of a silent branch does not decay to zero. It settles at an idle
+level that depends on k, and the floor must be set above that level for the k
+in use to detect a lost branch. The idle levels measured with the model are
+given in the following table.
+
+.. table:: Idle level of r\ :sub:`ii` with zero input
+
+   ===  ====  ====  ====  ====  ====  ====  ====  ==========================
+   k    3     4     5     6     7     8     9     10
+   ===  ====  ====  ====  ====  ====  ====  ====  ==========================
+   r    18    34    56    119   238   472   938   no decay from delta 1024
+   ===  ====  ====  ====  ====  ====  ====  ====  ==========================
+
+The reset value of the floor (16) lies below every idle level, so software
+sets the floor for its k.
+
 5.3 Publication
 ---------------
 
@@ -321,8 +338,9 @@ running sees the reset change only after a clock edge. Registers use the
 synchronized reset synchronously. Handshake outputs are the AND of their register
 and the inverted synchronized reset, both flip-flops of one clock, so they fall
 right after the first edge of the reset and no port accepts a transfer while the
-logic behind it is in reset. In ``scan_mode`` each synchronizer passes its port
-straight through. The pass-through register has no reset, so the row's bus keeps
+logic behind it is in reset. In ``scan_mode`` the reset port also acts on its
+domain directly, beside the synchronizer, so that a tester controls the reset
+from the pin. The pass-through register has no reset, so the row's bus keeps
 flowing while one instance's core is reset.
 
 The following table gives each reset's minimum length and effect.

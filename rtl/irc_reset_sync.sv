@@ -18,7 +18,10 @@ module irc_reset_sync (
     stages <= {stages[0], ~rst_n};
   end
 
-  // Scan bypass
-  assign rst_sync = scan_mode ? ~rst_n : stages[1];
+  // In scan mode the port also resets the domain directly, so that a tester
+  // controls it from the pin. An OR keeps the port's path cut by scan_mode
+  // alone, where a multiplexer let synthesis build a cell that still passed
+  // it in functional mode.
+  assign rst_sync = stages[1] | (scan_mode & ~rst_n);
 
 endmodule

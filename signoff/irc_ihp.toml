@@ -90,6 +90,15 @@ modes  = ["shift"]
 reason = "scan_mode passes the reset pins around their synchronizers, and the tester holds them steady through shift"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp", "cfg_rresp"]
+reason = "every access is answered OKAY, since unmapped addresses read 0 and ignore writes"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

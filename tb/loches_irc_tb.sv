@@ -356,8 +356,13 @@ module loches_irc_tb;
   // ==========================================================================
 
   // Any latency other than one cycle fails at once, because the input changes
-  // at random every cycle.
-  int scan_quiet;
+  // at random every cycle. In a netlist with scan the register takes the
+  // chain while scan_en is high, so only edges that saw scan_en low are checked.
+  bit scan_at_edge;
+
+  always @(posedge clk) begin
+    scan_at_edge = (scan_en !== 1'b0);
+  end
 
   initial begin : passthrough
     logic        sent_valid;
@@ -366,16 +371,14 @@ module loches_irc_tb;
     sent        = 1'b0;
     pt_in_valid = 1'b0;
     pt_in_data  = '0;
-    scan_quiet  = 0;
     forever begin
       @(negedge clk);
-      if (sent && scan_quiet >= 2) begin
+      if (sent && !scan_at_edge) begin
         if (pt_out_valid !== sent_valid || pt_out_data !== sent_data) begin
           fail($sformatf("pass-through latency: expected valid %b data %h, got valid %b data %h",
                          sent_valid, sent_data, pt_out_valid, pt_out_data));
         end
       end
-      scan_quiet  = (scan_en === 1'b0) ? scan_quiet + 1 : 0;
       pt_in_valid = 1'($urandom_range(0, 1));
       pt_in_data  = {$urandom, $urandom, $urandom};
       sent_valid  = pt_in_valid;
