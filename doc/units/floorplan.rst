@@ -1,0 +1,276 @@
+.. ==========================================================================
+.. floorplan.rst
+.. Loches-IRC floorplan, power grid and clock entry
+.. ==========================================================================
+
+=====================
+Loches-IRC floorplan
+=====================
+
+1. Outline
+==========
+
+The block is a rectangle whose die is 1.5 times as high as it is wide. The
+core holds the synthesized cells at 58% utilization, counted with every flop
+already replaced by its scan twin, because the scan swap follows the
+floorplan. The floorplan script computes the outline from the netlist that it
+reads, so the sizes below follow each new synthesis without an edit.
+
+With a cell area *A*, a utilization *u* of 0.58, an aspect *k* of 1.5 and
+core margins *mx* and *my*, the core area is *C* = *A* / *u*, and the die
+width *W* solves (*W* - 2 *mx*)(*k* *W* - 2 *my*) = *C*. The core width is then
+rounded to whole sites and the core height to whole rows, and the die adds the
+margins back. The rounding moves the aspect by less than one row height over
+the die height.
+
+The margins are given in the following table. Each is a whole number of sites
+in x and of rows in y, so that cell pins stay on the routing grid.
+
+.. table:: Core margins
+
+   ==========  ============  =========  ========================================
+   Kit         Site (um)     Row (um)   Margin x, y (um)
+   ==========  ============  =========  ========================================
+   ASAP7       0.054         0.270      1.080 (20 sites), 1.080 (4 rows)
+   IHP SG13G2  0.480         3.780      7.680 (16 sites), 7.560 (2 rows)
+   ==========  ============  =========  ========================================
+
+For the plan's trial estimate on ASAP7 (a scan cell area of 6,460 um2), the
+core area is 6,460 / 0.58 = 11,140 um2 and the die width is 88.0 um, so the die
+is 88 x 132 um. Tap cells (ASAP7 only) add about 0.4 points of utilization on
+top of the 58%.
+
+The synthesized netlists give the outlines in the following table.
+
+.. table:: Outlines from the synthesized netlists
+
+   ==========  ==========  ==============  ==============  ========================
+   Kit         Cells       Cell area       Scan increase   Die (um)
+   ==========  ==========  ==============  ==============  ========================
+   ASAP7       40,943      5,842.8 um2     548.8 um2       87.534 x 131.220
+   IHP SG13G2  50,990      746,909 um2     96,657 um2      997.440 x 1,496.880
+   ==========  ==========  ==============  ==============  ========================
+
+2. Bands
+========
+
+Data enter at the south edge and leave at the north edge, so the units are
+stacked in that order. Each band is filled to one common density *d*, the
+grouped cell area over the core area, so a band of cell area *A_b* is
+*A_b* / (*d* *W_core*) high, rounded to whole rows. Band M takes the rows that
+remain, which keeps its density within one row of the others. The bands are
+given in the following table, with the plan's first heights.
+
+.. table:: Bands, south to north
+
+   ======  ===========  ===========================================================
+   Band    Plan height  Contents
+   ======  ===========  ===========================================================
+   S1      8%           Deskew FIFOs and regressor builder
+   S2      10%          Combiner, slicer and pilot lookup
+   S3      20%          Weight solver and snapshot bank
+   M       55%          QR array, sequencer and pass-through register
+   N       7%           Register file, output FIFO, reset synchronizers
+   ======  ===========  ===========================================================
+
+Synthesis keeps hierarchical names on registers and clock gates only. The
+unit rules therefore name instances of the top and of the QR array
+(``u_deskew``, ``u_regs``, ``u_qr_array.rotator[0]`` and so on), and each rule
+must find registers in the netlist, while every register must find a rule, or
+the floorplan stops. The logic between registers joins the unit of most of its
+loads, or else of most of its drivers. The register file, core control, output
+FIFO and both reset synchronizers form band N.
+
+The synthesized netlists give the band heights in the following table, in
+rows.
+
+.. table:: Band heights from the synthesized netlists
+
+   ======  ============  ==============  ============  ==============
+   Band    ASAP7 rows    ASAP7 share     IHP rows      IHP share
+   ======  ============  ==============  ============  ==============
+   S1      44            9.2%            42            10.7%
+   S2      46            9.6%            45            11.5%
+   S3      94            19.7%           96            24.5%
+   M       266           55.6%           184           46.9%
+   N       28            5.9%            25            6.4%
+   ======  ============  ==============  ============  ==============
+
+Band M is split across its width. The R bank, the operand buffers and the
+sequencer form a central column. The engines (the vectoring CORDIC and the
+rotation CORDICs) are sorted by area and given in turn to the lighter side,
+and each side is as wide as its engines' area needs at density *d* over the
+band height. The pass-through register is a box across the central column at
+the band's mid-height, as high as its 97 flops need at density *d*, so that
+each half of the abutment path spans half a block.
+
+Each unit is held to its band by a placement region during the first global
+placement, which is driven by wire length alone. The regions are then removed,
+so that the timed placement, the repair buffers and the clock tree may use any
+row. On IHP both placements also spread the cells of the routing estimate's hot
+spots, which leaves no global-route edge over its adjusted capacity. The
+floorplan check reports each band's utilization after placement.
+
+3. Pin plan
+===========
+
+The pins are placed by script from the interface table of the specification,
+as the following table summarizes. Every pin touches the die edge.
+
+.. table:: Pin plan
+
+   ==================================  =======  ===========================  =============================
+   Ports                               Edge     Layer (ASAP7, IHP)           Position
+   ==================================  =======  ===========================  =============================
+   ``pt_in_data[95:0]``, valid         west     M6, Metal5                   One list of offsets, centred on band M
+   ``pt_out_data[95:0]``, valid        east     M6, Metal5                   The same offsets as the west pins
+   ``br0_*``                           south    M5, Metal4                   Centred on the west quarter
+   ``br1_*``                           south    M5, Metal4                   Centred on the east quarter
+   ``cfg_*``                           north    M5, Metal4                   West of the clock pins
+   ``clk``, ``reg_clk``, resets        north    M5, Metal4                   ``clk`` on the middle track
+   ``sym_*``, ``scan_*``               north    M5, Metal4                   East of the clock pins
+   ==================================  =======  ===========================  =============================
+
+The pass-through pins stand on every second track of their layer, from
+``pt_*_data[0]`` at the bottom to ``pt_*_valid`` at the top, centred on the
+track nearest the middle of band M. The west and east lists are the same list,
+so abutted instances meet pin on pin. The edge pins stand on every fourth track,
+and the clock and reset pins on every sixteenth, with a gap of 32 tracks to the
+neighbouring groups.
+
+Every port but the clocks meets a buffer (BUFx4 on ASAP7, ``sg13g2_buf_4`` on
+IHP) before any logic, so its load and drive do not follow the logic behind it.
+The pass-through thus passes through two buffers and its one register in each
+instance.
+
+4. Power grid
+=============
+
+The grid is built from the IR-drop share of the block, which is 2.0% of the
+0.70 V supply on ASAP7 and 1.4% of 1.20 V on IHP, for each rail. It is sized for
+a design power density of 1.6 W/mm2 on ASAP7 and 0.1 W/mm2 on IHP, which
+gives a current density *J* = *P* / (*V* *C*). The netlist's own power estimate
+is reported beside it.
+
+A rail between two feeds at a pitch *p* drops *J* *h* *r* *p* ^2 / 8, with *h*
+the row height and *r* the rail resistance per micron. A quarter of the budget
+goes to the rails, which sets the longest strap pitch. Vertical straps use a
+pitch that divides the die width, so their pattern repeats across the shared
+edge of abutted instances.
+
+The layers are given in the following table.
+
+.. table:: Grid layers
+
+   ==========  ==================================  ===========================================
+   Kit         Layer                               Use
+   ==========  ==================================  ===========================================
+   ASAP7       M1, M2                              Followpin rails, 0.018 um
+   ASAP7       M5                                  Vertical straps, width from the budget
+   ASAP7       M6                                  Horizontal straps in bands S1 to S3 and N only
+   ASAP7       M7                                  Vertical straps, 0.544 um
+   ASAP7       M8                                  Horizontal straps and supply pins, 1.6 um
+   IHP         Metal1                              Followpin rails, 0.44 um
+   IHP         TopMetal1                           Vertical straps and supply pins, 2.2 um
+   ==========  ==================================  ===========================================
+
+M6 holds no strap inside band M, where the pass-through crosses on that layer.
+The M5 straps therefore cross band M fed only at its south and north ends, and
+take the other three quarters of the budget over the band height *L*. A strap
+of pitch *p* then needs a width of *R_s* *J* *p* *L* ^2 / (8 *dV*), with *R_s*
+the sheet resistance of M5, and the script rounds it up to 4 nm. The M8 straps
+run to the west and east edges at the same offsets in every instance, so they
+continue across the shared edge. On the synthesized netlist the M5 straps
+are 2.284 um wide on a 17.496 um pitch. The stacked vias from the M2 rails to
+the M5 straps keep two columns of cuts, because cuts over the whole strap width
+took the M2 and M3 tracks along every strap and overflowed global routing.
+IHP's TopMetal1 straps run north to south and are joined at the pair level by
+TopMetal2. Metal5 carries no strap on IHP.
+
+5. Clock entry and tree
+=======================
+
+``clk`` enters at the middle of the north edge, beside ``reg_clk`` and the
+resets. The tree is built from that pin to at most 350 ps of insertion delay
+and 80 ps of skew on ASAP7 (2.7 ns and 0.6 ns on IHP). The tree builder is
+given a skew limit of 50 ps (0.3 ns), which leaves the rest for routing. Leaf
+clusters hold at most 24 sinks on ASAP7 and 8 on IHP, where the library's
+fanout limit of 8 binds the clock too.
+
+The port budgets count from the mean clock arrival, so the constraints are
+read again once the tree is built. Setup and hold are then repaired at the
+slow and fast corners together. SLVT cells are held to 28% of the ASAP7 cells:
+where repair leaves more, the SLVT cells with most setup slack return to LVT.
+
+The core reset synchronizer drives the synchronous reset of about 7,500
+registers and also gates ``br0_tready``, ``br1_tready`` and ``sym_tvalid``,
+whose budgets leave under half a period inside the block. Before the timed
+placement, the flow walks back from each handshake output through the widest
+input of every gate to the synchronizer, keeps on each net of that branch only
+the gates that lead to outputs, and moves every other load behind one new
+buffer. Repair then builds the reset's tree behind that buffer, and the port
+branch keeps a fanout of one to three. The register reset and the ``cfg``
+handshakes are treated alike.
+
+6. Scan
+=======
+
+After the floorplan every flop is replaced by its mux-D scan twin (ASAP7
+DFFHQN to SDFH, IHP dfrbpq to sdfrbpq with RESET_B left tied high). The ASAP7
+scan flops have only QN, so the shifted data inverts at every stage. Its enable
+joins ``scan_en``, which repair buffers as a tree.
+
+After the first global placement the flops are stitched into 8 chains by
+location, along a serpentine of bands 8 rows high. Chain 7 holds the
+``reg_clk`` flops and chains 0 to 6 cut the ``clk`` flops into seven stretches
+of equal length, so no chain crosses clocks. Where a chain would end on a
+synchronizer's first stage (a flop that takes a reset port as data), its last
+two flops change places. The tie cells behind the RTL's ``scan_out`` go.
+
+Every register of both netlists is swapped (7,528 on ASAP7, 6,659 on IHP), and
+the chains hold 1,036 or 1,037 flops on ASAP7 and 912 or 913 on IHP for
+``clk``, and 270 for ``reg_clk`` on both kits.
+
+7. Routing
+==========
+
+Signals use M2 to M7 on ASAP7 and Metal2 to Metal5 on IHP, and clocks M4 to M7
+and Metal2 to Metal5. M8 and M9 (TopMetal1 and TopMetal2) carry power alone.
+The IHP tracks lie on the cells' grid, 0.48 um apart on the vertical layers (one
+site) and 0.42 um apart on the horizontal layers (nine to a row), where the
+platform's own tracks miss the cell pins.
+
+Global routing reserves part of each layer for the detailed router (40% of M2,
+30% of M3 and 25% above on ASAP7, 65% of Metal2, 50% of Metal3 and 15% above on
+IHP). Timing is repaired once more on the global routes, and on IHP antenna
+diodes are added where the global routes break the antenna rules.
+
+The detailed router works on the signal layers alone. The rows are then filled
+(ASAP7 with fill and decap cells of every threshold flavor, IHP with plain fill
+cells, since decap cells break rule M1.b beside some cells), and the router
+checks the filled rows once more.
+
+Until routing the clock wires are estimated, and the extracted tree places its
+late leaves tens of picoseconds after the mean arrival from which the input
+budgets count. Inputs with a minimum delay of 0 (``scan_in`` and ``pt_in``)
+then miss hold at their first registers. The last stage finds these endpoints
+from extracted timing, puts delay cells before them, routes the edited nets and
+extracts again, until no endpoint lies under the hold margin (8 ps on ASAP7,
+30 ps on IHP, on top of the uncertainty).
+
+The final database, DEF, netlist and SPEF are written as ``final.*`` in the
+layout folder. The GDS merges the final DEF with the kit's cell layouts in
+KLayout, with the kit's layer map, and holds one top cell. The pictures in
+``runs/img`` are drawn from the final DEF without the supply nets.
+
+8. Checks
+=========
+
+A script holds the placed design to the targets above after every placement:
+outline aspect, floorplan density and placed utilization, each band's
+utilization, the M6 (Metal5) keep-out in band M, supply pins, pin edges,
+layers and pass-through offsets, the 8 chains (clock of every flop, last flop,
+every scan flop on exactly one chain) and the fanout of ``scan_en``. It was
+seen to fail on the ASAP7 placement with ``pt_out_data[5]`` moved 1 um off its
+west twin and ``scan_in[2]`` disconnected, with three misses (the pin pair,
+the empty chain and its 1,037 flops on no chain).

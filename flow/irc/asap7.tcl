@@ -1,0 +1,128 @@
+# ============================================================================
+# asap7.tcl
+# Loches-IRC layout settings for ASAP7
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set library  $platform/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set kit(tech_lef)   $platform/lef/asap7_tech_1x_201209.lef
+set kit(cell_lefs)  [lmap flavor {R L SL} { file join $platform lef asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set kit(set_rc)     $platform/setRC.tcl
+set kit(rcx_rules)  $platform/rcx_patterns.rules
+
+proc asap7_libraries {corner} {
+    global library
+    set files {}
+    foreach flavor {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files [lindex [lsort [glob $library/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_2*.lib*]] 0]
+        }
+        lappend files $library/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+set kit(corners)    {slow fast}
+set kit(libs,slow)  [asap7_libraries SS]
+set kit(libs,fast)  [asap7_libraries FF]
+set kit(libs,typ)   [asap7_libraries TT]
+
+# Weak and stacked cells crowd M1 and M2 pins, as in the kit's own flow.
+set kit(dont_use)   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set kit(site)          asap7sc7p5t
+set kit(row_height)    0.270
+set kit(site_width)    0.054
+set kit(core_margin)   {1.080 1.080}
+set kit(tracks)        $platform/openRoad/make_tracks.tcl
+set kit(tap_cell)      TAPCELL_ASAP7_75t_R
+set kit(tap_distance)  25
+# Fill of every flavor, because each gap takes fill of its neighbours' implant
+set kit(fill_cells)    [concat {*}[lmap flavor {R L SL} {
+                            lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat ${cell}_ASAP7_75t_$flavor }
+                        }]]
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+
+set kit(signal_layers)      M2-M7
+set kit(clock_layers)       M4-M7
+set kit(top_signal_layer)   M7
+set kit(pass_layer)         M6
+set kit(edge_layer)         M5
+set kit(pin_pitch_tracks)   2
+set kit(place_args)         {}
+set kit(layer_adjustment)   {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry no resistance in the kit's wire file; the extraction rules give these.
+set kit(upper_layer_rc)  {M8 8.4e-3 M9 8.9e-3}
+set kit(supply_volts)    0.70
+set kit(ir_share_pct)    2.0
+# ohm per square at the width that the kit's wire file describes
+set kit(sheet_ohms)      {M1 1.27 M2 0.83 M5 0.93 M6 0.76 M7 0.80 M8 0.34}
+set kit(rail_layers)     {M1 M2}
+set kit(rail_width)      0.018
+set kit(strap_layers)    {M5 M6 M7 M8}
+set kit(supply_layer)    M8
+set kit(strap_widths)    {M5 0.120 M6 0.288 M7 0.544 M8 1.600}
+set kit(strap_limits)    {M5 {2.16 21.6} M6 {5.4 43.2} M7 {5.4 43.2} M8 {10.8 43.2}}
+set kit(cut_pitch)       {M6 0.078 M7 0.114}
+# The stacks from the rails to the wide M5 straps keep two columns of cuts,
+# which leave M2 and M3 tracks free under the straps.
+set kit(rail_via_limit)  {-max_columns 2}
+set kit(activity)        0.1
+# watts per square micron, 1.6 W/mm2
+set kit(power_density)   1.6e-6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Every scan flop has only QN, so each stage inverts the shifted data.
+set kit(scan_map)        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set kit(scan_pins)       {data SI enable SE output QN}
+set kit(port_buffer)     BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set kit(clock_buffers)      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set kit(clock_root)         BUFx12f_ASAP7_75t_L
+set kit(clock_wire_layer)   M5
+set kit(max_insertion)      350
+set kit(max_skew)           80
+set kit(tree_skew)          50
+set kit(cluster_size)       24
+set kit(cluster_diameter)   30
+set kit(setup_margin)       10
+set kit(hold_margin)        8
+# Delay cell for hold on extracted wires, with its delay at the fast corner
+set kit(hold_cell)          BUFx2_ASAP7_75t_R
+set kit(hold_cell_delay)    6
+set kit(eco_hold_margin)    8
+set kit(slvt_pattern)       *_ASAP7_75t_SL
+set kit(slvt_max_pct)       28
+set kit(vt_twins)           {_ASAP7_75t_SL _ASAP7_75t_L}
+set kit(time_unit)          ps
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set kit(antenna_cell)       {}
+set kit(route_time_limit)   3600

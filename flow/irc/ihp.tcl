@@ -1,0 +1,117 @@
+# ============================================================================
+# ihp.tcl
+# Loches-IRC layout settings for IHP SG13G2
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set kit(tech_lef)   $platform/lef/sg13g2_tech.lef
+set kit(cell_lefs)  [list $platform/lef/sg13g2_stdcell.lef]
+set kit(set_rc)     $platform/setRC.tcl
+set kit(rcx_rules)  $platform/IHP_rcx_patterns.rules
+
+set kit(corners)    {slow fast}
+set kit(libs,slow)  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set kit(libs,fast)  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set kit(libs,typ)   [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+
+set kit(dont_use)   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_*IOPad*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set kit(site)          CoreSite
+set kit(row_height)    3.78
+set kit(site_width)    0.48
+# x on the 0.48 um site and Metal2 grid, y on whole rows and the Metal1 grid
+set kit(core_margin)   {7.68 7.56}
+# Tracks on the cells' grid: vertical layers on the 0.48 um site, horizontal
+# layers nine to a 3.78 um row. The platform's own tracks miss the pins.
+set kit(tracks)        {}
+set kit(track_pitches) {Metal1 0.48 0.42 Metal2 0.48 0.42 Metal3 0.48 0.42 Metal4 0.48 0.42
+                        Metal5 0.48 0.42 TopMetal1 2.28 2.28 TopMetal2 4.00 4.00}
+set kit(track_offsets) {TopMetal1 1.46 TopMetal2 2.00}
+set kit(tap_cell)      {}
+set kit(tap_distance)  0
+# Decap cells break M1.b beside some cells, so rows are filled with plain fill.
+set kit(fill_cells)    {sg13g2_fill_1 sg13g2_fill_2}
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+
+set kit(signal_layers)      Metal2-Metal5
+set kit(clock_layers)       Metal2-Metal5
+set kit(top_signal_layer)   Metal5
+set kit(pass_layer)         Metal5
+set kit(edge_layer)         Metal4
+set kit(pin_pitch_tracks)   2
+# Cells in the hot spots of the routing estimate are spread before routing,
+# which leaves no gcell over its adjusted capacity.
+set kit(place_args)         {-routability_driven}
+set kit(layer_adjustment)   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set kit(upper_layer_rc)  {}
+set kit(supply_volts)    1.20
+set kit(ir_share_pct)    1.4
+set kit(sheet_ohms)      {Metal1 0.135 TopMetal1 0.021}
+set kit(rail_layers)     {Metal1}
+set kit(rail_width)      0.44
+set kit(strap_layers)    {TopMetal1}
+set kit(supply_layer)    TopMetal1
+set kit(strap_widths)    {TopMetal1 2.2}
+set kit(strap_limits)    {TopMetal1 {22.8 152.0}}
+set kit(cut_pitch)       {}
+set kit(rail_via_limit)  {}
+set kit(activity)        0.1
+# watts per square micron, 0.1 W/mm2
+set kit(power_density)   0.1e-6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Registers reset synchronously, so the scan flops' RESET_B stays tied high.
+set kit(scan_map)        {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set kit(scan_pins)       {data SCD enable SCE output Q}
+set kit(port_buffer)     sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree's leaves too.
+set kit(clock_buffers)      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set kit(clock_root)         sg13g2_buf_16
+set kit(clock_wire_layer)   Metal4
+set kit(max_insertion)      2.7
+set kit(max_skew)           0.6
+set kit(tree_skew)          0.3
+set kit(cluster_size)       8
+set kit(cluster_diameter)   60
+set kit(setup_margin)       0.05
+set kit(hold_margin)        0.05
+# Delay cell for hold on extracted wires, with its delay at the fast corner
+set kit(hold_cell)          sg13g2_dlygate4sd1_1
+set kit(hold_cell_delay)    0.10
+set kit(eco_hold_margin)    0.03
+set kit(slvt_pattern)       {}
+set kit(slvt_max_pct)       100
+set kit(vt_twins)           {}
+set kit(time_unit)          ns
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set kit(antenna_cell)       sg13g2_antennanp
+set kit(route_time_limit)   3600

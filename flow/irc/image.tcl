@@ -1,0 +1,20 @@
+# ============================================================================
+# image.tcl
+# Loches-IRC layout picture from a stage's DEF
+# ============================================================================
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+array set kit {}
+source [file join $flow_dir irc $::env(KIT).tcl]
+
+read_lef $kit(tech_lef)
+foreach lef $kit(cell_lefs) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Cells and pins: the supply straps would hide the bands at this size.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE_PNG)
