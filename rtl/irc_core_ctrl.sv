@@ -207,6 +207,18 @@ module irc_core_ctrl
   // Event counters
   // --------------------------------------------------------------------------
 
+  // The symbol strobe comes from sym_tready at the port, so it is registered
+  // before the 32-bit increment. SYMBOLS so counts a transfer one cycle later.
+  logic symbol_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_sent_q <= 1'b0;
+    end else begin
+      symbol_sent_q <= symbol_sent;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rows_absorbed_count <= '0;
@@ -217,7 +229,7 @@ module irc_core_ctrl
       rows_absorbed_count <= rows_absorbed_count + COUNTER_WIDTH'(row_absorbed);
       rows_dropped_count  <= rows_dropped_count  + COUNTER_WIDTH'(row_dropped);
       solves_count        <= solves_count        + COUNTER_WIDTH'(solve_published);
-      symbols_count       <= symbols_count       + COUNTER_WIDTH'(symbol_sent);
+      symbols_count       <= symbols_count       + COUNTER_WIDTH'(symbol_sent_q);
     end
   end
 
