@@ -138,3 +138,38 @@ xcheck-$(1):
 	    > $(XCHECK_ROOT)/$(1).log 2>&1; status=$$$$?; grep XCHECK $(XCHECK_ROOT)/$(1).log; \
 	    test $$$$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_ROOT)/$(1).log
 endef
+
+# ----------------------------------------------------------------------------
+# Shift simulation through every scan chain of a layout's netlist
+# ----------------------------------------------------------------------------
+
+SCAN_ROOT ?= build/scan
+ASAP7_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+IHP_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The kit's ASAP7 models are RVT only: run-time copies serve the other
+# thresholds, and cells without logic (taps, fill, decap) get empty modules.
+# config, netlist
+define scan_rules
+.PHONY: scan-$(1)
+scan-$(1):
+	@test -f $(2) || (echo "no netlist $(2): route the block first"; exit 1)
+	@mkdir -p $(SCAN_ROOT)/$(1)
+	@if [ $(call config_kit,$(1)) = asap7 ]; then \
+	    for model in $(ASAP7_MODELS); do \
+	        cat $$$$model; \
+	        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$$$model; \
+	        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$$$model; \
+	    done > $(SCAN_ROOT)/$(1)/models.v; \
+	else \
+	    cat $(IHP_MODELS) > $(SCAN_ROOT)/$(1)/models.v; \
+	fi
+	@grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+|^ *sg13g2_[a-z0-9_]+' $(2) | sort -u | \
+	    while read -r cell; do grep -q "module $$$$cell\b" $(SCAN_ROOT)/$(1)/models.v || echo "module $$$$cell; endmodule"; done \
+	    > $(SCAN_ROOT)/$(1)/physical.v
+	@$(SIM_TOOL) sim $(SCAN_ROOT)/$(1)/models.v $(SCAN_ROOT)/$(1)/physical.v $(2) tests/scan/irc_scan_tb.sv \
+	    --top irc_scan_tb -nospecify --seed 1 > $(SCAN_ROOT)/$(1)/run.log 2>&1; status=$$$$?; \
+	    grep -E 'chain|SCAN' $(SCAN_ROOT)/$(1)/run.log; \
+	    test $$$$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_ROOT)/$(1)/run.log
+endef
