@@ -21,7 +21,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help cases bench xcheck ci signoff $(addprefix synth-,$(KITS)) $(addprefix pnr-,$(KITS))
+.PHONY: help cases bench xcheck scan ci signoff $(addprefix synth-,$(KITS)) $(addprefix pnr-,$(KITS))
 
 help:
 	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
@@ -88,6 +88,14 @@ $(foreach config,irc_asap7 irc_ihp,$(eval $(call xcheck_rules,$(config))))
 xcheck: xcheck-irc_asap7 xcheck-irc_ihp
 
 # ----------------------------------------------------------------------------
+# Scan shift through every chain of the routed block
+# ----------------------------------------------------------------------------
+
+$(foreach config,irc_asap7 irc_ihp,$(eval $(call scan_rules,$(config),build/pnr/$(config)/final.v)))
+
+scan: scan-irc_asap7 scan-irc_ihp
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
@@ -109,7 +117,11 @@ early_input = $(firstword $(wildcard build/pnr/$(1)/4_place.def) $(SYNTH_ROOT)/$
 
 $(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_input,$(config)))))
 
-signoff: $(addprefix signoff-,$(CONFIGS))
+# Both blocks to GDS, the project's own checks, and every level's sign-off.
+# Each failure is the next work, so the rest still runs.
+signoff:
+	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-image"
+	$(MAKE) -k scan xcheck $(addprefix signoff-,$(CONFIGS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration
