@@ -17,7 +17,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(if $(filter ihp,$(KIT)),ihp-sg13g2,$(KI
 FLOW_STAGES = 1_floorplan 2_scan 3_pdn 4_place 5_cts 6_grt 7_final 8_eco
 FLOW_COMMON = $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/units.tcl flow/$(BLOCK)/$(KIT).tcl
 
-export KIT TOP THREADS PNR_DIR NETLIST SDC PLATFORM_DIR
+# Handed to each stage alone, so that a sub-make for another kit derives its own
+PNR_ENV = KIT=$(KIT) TOP=$(TOP) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) \
+          SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -27,7 +29,7 @@ export KIT TOP THREADS PNR_DIR NETLIST SDC PLATFORM_DIR
 define flow_stage
 $(PNR_DIR)/$(1).odb: flow/$(BLOCK)/$(2).tcl $(3) $(FLOW_COMMON)
 	@mkdir -p $(PNR_DIR)/logs
-	$(PNR_RUN) flow/$(BLOCK)/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -40 $(PNR_DIR)/logs/$(1).log; exit 1)
+	$(PNR_ENV) $(PNR_RUN) flow/$(BLOCK)/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -40 $(PNR_DIR)/logs/$(1).log; exit 1)
 	@grep '^FIGURE' $(PNR_DIR)/logs/$(1).log || true
 endef
 
@@ -84,7 +86,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb flow/lib/stream.py
 PNR_IMAGE_STAGE ?= final
 PNR_IMAGE_WIDTH ?= 400
 $(PNR_DIR)/$(BLOCK)_$(KIT).png: $(PNR_DIR)/$(PNR_IMAGE_STAGE).def flow/$(BLOCK)/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(PNR_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(PNR_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(PNR_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/$(BLOCK)/image.tcl > $(PNR_DIR)/logs/image.log 2>&1 || (tail -20 $(PNR_DIR)/logs/image.log; exit 1)
 	magick $@ -colors 64 PNG8:$@
 

@@ -296,12 +296,16 @@ def main():
     if fills["M"] > BAND_SPREAD * utilization:
         miss("band M at %.2f%%, over %.2f times the core's %.2f%%" % (fills["M"], BAND_SPREAD, utilization))
 
-    # Keep-out of the pass-through layer in band M
+    # Keep-out of the pass-through layer over its pin band
     band_m = bands["M"]
+    offsets = [offset for edge, layer, offset in plan["pins"].values()
+               if layer == kit["pass_layer"] and edge in ("west", "east")]
+    margin = float(settings.get("pass_margin", ["0"])[0])
+    keep_y0, keep_y1 = min(offsets) - margin, max(offsets) + margin
     for layer, strap_width, sx0, sy0, sx1, sy1 in design["specials"]:
-        if layer == kit["pass_layer"] and sy1 + strap_width / 2 > band_m[1] and sy0 - strap_width / 2 < band_m[3] \
+        if layer == kit["pass_layer"] and sy1 + strap_width / 2 > keep_y0 and sy0 - strap_width / 2 < keep_y1 \
                 and sx1 - sx0 > 2 * strap_width:
-            miss("%s strap at y %.3f inside band M" % (layer, sy0))
+            miss("%s strap at y %.3f inside the pass-through keep-out, %.3f to %.3f" % (layer, sy0, keep_y0, keep_y1))
             break
     supply_layers = {layer for layer, *rest in design["specials"]}
     if kit["supply_layer"] not in supply_layers:

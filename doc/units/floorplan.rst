@@ -147,16 +147,36 @@ instance.
 =============
 
 The grid is built from the IR-drop share of the block, which is 2.0% of the
-0.70 V supply on ASAP7 and 1.4% of 1.20 V on IHP, for each rail. It is sized for
-a design power density of 1.6 W/mm2 on ASAP7 and 0.1 W/mm2 on IHP, which
-gives a current density *J* = *P* / (*V* *C*). The netlist's own power estimate
-is reported beside it.
+0.70 V supply on ASAP7 and 1.4% of 1.20 V on IHP, for each rail. It aims under
+1.5% on ASAP7 and 1.0% on IHP, which leaves room for the cuts. It is sized for
+a design power density of 2.5 W/mm2 on ASAP7, a quarter over the 2.0 W/mm2
+that sign-off measures on the workload, and 0.1 W/mm2 on IHP. This gives a
+current density *J* = *P* / (*V* *C*) of 3.57 A/mm2 on ASAP7. Every ASAP7 level
+is sized at twice that density, since band M's engines draw about twice the
+block's mean. The netlist's own power estimate is reported beside it.
 
-A rail between two feeds at a pitch *p* drops *J* *h* *r* *p* ^2 / 8, with *h*
-the row height and *r* the rail resistance per micron. A quarter of the budget
-goes to the rails, which sets the longest strap pitch. Vertical straps use a
-pitch that divides the die width, so their pattern repeats across the shared
-edge of abutted instances.
+A wire fed at both ends, a span *L* apart, that carries the current of a strip
+*s* of core drops *J* *s* *r* *L* ^2 / 8, with *r* its resistance per micron.
+Each level takes a share of the aim and solves its pitch or width from that
+drop. The shares of the ASAP7 aim are given in the following table.
+
+.. table:: Drop shares on ASAP7
+
+   ==========  ======  ===================================================
+   Level       Share   Sets
+   ==========  ======  ===================================================
+   Rails       20%     M5 pitch, from the rails' span between M5 straps
+   M5          25%     M5 width, from the span across the keep-out
+   M6          15%     M7 pitch, from the M6 span between M7 straps
+   M7          15%     M8 pitch, from the M7 span between M8 straps
+   Cuts        25%     Not estimated
+   ==========  ======  ===================================================
+
+Each rail feeds the two rows that it borders, so its strip is two rows. The M6
+straps beside the keep-out also carry half of the keep-out's current. Vertical
+straps use a pitch that divides the die width, so their pattern repeats across
+the shared edge of abutted instances. Where the M5 width passes the end of the
+layer's width table (0.984 um), the M5 straps come closer instead.
 
 The layers are given in the following table.
 
@@ -166,26 +186,44 @@ The layers are given in the following table.
    Kit         Layer                               Use
    ==========  ==================================  ===========================================
    ASAP7       M1, M2                              Followpin rails, 0.018 um
-   ASAP7       M5                                  Vertical straps, width from the budget
-   ASAP7       M6                                  Horizontal straps in bands S1 to S3 and N only
-   ASAP7       M7                                  Vertical straps, 0.544 um
-   ASAP7       M8                                  Horizontal straps and supply pins, 1.6 um
+   ASAP7       M5                                  Vertical straps, width and pitch from the aim
+   ASAP7       M6                                  Horizontal straps, 0.288 um on 5.4 um, outside the keep-out
+   ASAP7       M7                                  Vertical straps, 0.544 um, pitch from the aim
+   ASAP7       M8                                  Horizontal straps and supply pins, 1.6 um, pitch from the aim
    IHP         Metal1                              Followpin rails, 0.44 um
    IHP         TopMetal1                           Vertical straps and supply pins, 2.2 um
    ==========  ==================================  ===========================================
 
-M6 holds no strap inside band M, where the pass-through crosses on that layer.
-The M5 straps therefore cross band M fed only at its south and north ends, and
-take the other three quarters of the budget over the band height *L*. A strap
-of pitch *p* then needs a width of *R_s* *J* *p* *L* ^2 / (8 *dV*), with *R_s*
-the sheet resistance of M5, and the script rounds it up to 4 nm. The M8 straps
-run to the west and east edges at the same offsets in every instance, so they
-continue across the shared edge. On the synthesized netlist the M5 straps
-are 2.284 um wide on a 17.496 um pitch. The stacked vias from the M2 rails to
-the M5 straps keep two columns of cuts, because cuts over the whole strap width
-took the M2 and M3 tracks along every strap and overflowed global routing.
-IHP's TopMetal1 straps run north to south and are joined at the pair level by
-TopMetal2. Metal5 carries no strap on IHP.
+M6 keeps out of the pass-through's pin band and 1.08 um on each side, where the
+bus crosses on that layer, and runs everywhere else. The last M6 strap south of
+the keep-out ends on its edge, so that M5 spans little more than the keep-out
+between two M6 feeds. The M8 straps cover the full height and run to the west and
+east edges at the same offsets in every instance, so they continue across the
+shared edge. Every M8 strap is a supply pin. On the synthesized netlist the
+grid figures are given in the following table.
+
+.. table:: ASAP7 grid on the synthesized netlist
+
+   ==============================  ====================
+   Figure                          Value
+   ==============================  ====================
+   Keep-out (y, um)                79.96 to 94.41
+   M5 straps                       0.888 um on 10.962 um
+   M6 straps, south and north      15 and 7
+   M7 pitch                        7.992 um
+   M8 pitch                        12.150 um
+   Wire drop by estimate           1.03%
+   ==============================  ====================
+
+On the final layouts sign-off measured 1.03% of drop on both ASAP7 rails at
+23.5 mW, and 0.30% on VDD and 0.34% on VSS of IHP at 86.7 mW.
+
+The stacked vias from the M2 rails to the M5 straps keep two columns of cuts,
+because cuts over the whole strap width took the M2 and M3 tracks along every
+strap and overflowed global routing. The cuts from M6 to M7 stand 0.078 um
+apart, which keeps 46 nm between the 32 nm cuts, and those from M7 to M8 stand
+0.114 um apart. IHP's TopMetal1 straps run north to south and are joined at
+the pair level by TopMetal2. Metal5 carries no strap on IHP.
 
 5. Clock entry and tree
 =======================
@@ -250,6 +288,16 @@ The detailed router works on the signal layers alone. The rows are then filled
 cells, since decap cells break rule M1.b beside some cells), and the router
 checks the filled rows once more.
 
+Repair estimates its wires from the kit's wire file. On IHP that file is scaled
+by 1.11, and the cuts take the LEF's resistance (20 ohm on Via1 to Via4), since
+sign-off's extraction reads the wires about 11% heavier and its cuts ten times
+the file's. On IHP every repair also keeps data slews under 1 ns, which
+buffers the long wires whose slew sign-off's extraction would make worse. The
+routed design is extracted for timing after each routing. On
+IHP, where sign-off reads long wires heavier than the flow's extraction, the
+last stage first repairs setup on the extracted wires to a margin of 0.15 ns,
+routing and extracting again after each round.
+
 Until routing the clock wires are estimated, and the extracted tree places its
 late leaves tens of picoseconds after the mean arrival from which the input
 budgets count. Inputs with a minimum delay of 0 (``scan_in`` and ``pt_in``)
@@ -268,9 +316,10 @@ KLayout, with the kit's layer map, and holds one top cell. The pictures in
 
 A script holds the placed design to the targets above after every placement:
 outline aspect, floorplan density and placed utilization, each band's
-utilization, the M6 (Metal5) keep-out in band M, supply pins, pin edges,
-layers and pass-through offsets, the 8 chains (clock of every flop, last flop,
-every scan flop on exactly one chain) and the fanout of ``scan_en``. It was
+utilization, the M6 (Metal5) keep-out over the pass-through's pin band, supply
+pins, pin edges, layers and pass-through offsets, the 8 chains (clock of every
+flop, last flop, every scan flop on exactly one chain) and the fanout of
+``scan_en``. It was
 seen to fail on the ASAP7 placement with ``pt_out_data[5]`` moved 1 um off its
 west twin and ``scan_in[2]`` disconnected, with three misses (the pin pair,
 the empty chain and its 1,037 flops on no chain).

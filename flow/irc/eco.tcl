@@ -72,6 +72,20 @@ proc clear_edited_wires {counts places} {
     return [dict size $touched]
 }
 
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Setup on extracted wires
+# ----------------------------------------------------------------------------
+
+# Where sign-off's extraction reads heavier wires than the flow's, setup is
+# repaired on the routed design to a margin that covers the difference.
+if {$kit(routed_setup_margin) ne ""} {
+    repair_routed_timing -setup_margin $kit(routed_setup_margin) -hold_margin $kit(eco_hold_margin) \
+        -extract_args [list -ext_model_file $kit(rcx_rules)] -route_args $route_args
+    check_placement
+}
+
 # ----------------------------------------------------------------------------
 # Hold on extracted wires
 # ----------------------------------------------------------------------------
@@ -82,10 +96,9 @@ proc clear_edited_wires {counts places} {
 # hold at their first registers. The repair commands time with estimated
 # wires, so these endpoints get delay cells here, round by round, and each
 # round is routed and extracted afresh.
-remove_fillers
 set added 0
 for {set round 1} {$round <= 4} {incr round} {
-    extract_parasitics -ext_model_file $kit(rcx_rules)
+    extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
     if {$round == 1} { report_timing_figures 8_before }
     set misses [hold_misses $kit(eco_hold_margin)]
     puts "hold round $round: [dict size $misses] endpoints under the margin"
@@ -137,7 +150,7 @@ write_db      [stage_file final odb]
 write_def     [stage_file final def]
 write_verilog [stage_file final v]
 
-extract_parasitics -ext_model_file $kit(rcx_rules)
+extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
 write_spef [stage_file final spef]
 report_clock_tree_figures
 report_utilization

@@ -43,7 +43,7 @@ if {$kit(antenna_cell) ne ""} {
 write_db [stage_file 7_final odb]
 write_def [stage_file 7_final def]
 
-extract_parasitics -ext_model_file $kit(rcx_rules)
+extract_parasitics -for_timing -ext_model_file $kit(rcx_rules)
 report_clock_tree_figures
 report_utilization
 report_timing_figures 7_final

@@ -13,6 +13,10 @@ set kit(tech_lef)   $platform/lef/sg13g2_tech.lef
 set kit(cell_lefs)  [list $platform/lef/sg13g2_stdcell.lef]
 set kit(set_rc)     $platform/setRC.tcl
 set kit(rcx_rules)  $platform/IHP_rcx_patterns.rules
+# Sign-off's extraction reads wires about 11% over the kit's wire file, and
+# its cuts at the LEF's resistance, ten times the wire file's.
+set kit(wire_rc_scale) 1.11
+set kit(cut_ohms)   {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 set kit(corners)    {slow fast}
 set kit(libs,slow)  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
@@ -63,6 +67,8 @@ set kit(layer_adjustment)   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set kit(upper_layer_rc)  {}
 set kit(supply_volts)    1.20
 set kit(ir_share_pct)    1.4
+set kit(ir_aim_pct)      1.0
+set kit(drop_shares)     {rails 0.50}
 set kit(sheet_ohms)      {Metal1 0.135 TopMetal1 0.021}
 set kit(rail_layers)     {Metal1}
 set kit(rail_width)      0.44
@@ -71,6 +77,9 @@ set kit(supply_layer)    TopMetal1
 set kit(strap_widths)    {TopMetal1 2.2}
 set kit(strap_limits)    {TopMetal1 {22.8 152.0}}
 set kit(cut_pitch)       {}
+set kit(width_steps)     {}
+set kit(pass_margin)     0
+set kit(peak_factor)     1.0
 set kit(rail_via_limit)  {}
 set kit(activity)        0.1
 # watts per square micron, 0.1 W/mm2
@@ -104,6 +113,12 @@ set kit(hold_margin)        0.05
 set kit(hold_cell)          sg13g2_dlygate4sd1_1
 set kit(hold_cell_delay)    0.10
 set kit(eco_hold_margin)    0.03
+# Sign-off's extraction read the heaviest late wire of run 12 11% over the
+# flow's, and its path 0.22 ns later.
+set kit(routed_setup_margin) 0.15
+# Repair keeps data slews under 1 ns. In run 13 one gate drove 372 um of wire
+# at 1.6 ns of slew, which sign-off's heavier extraction read 0.2 ns later.
+set kit(max_slew)           1.0
 set kit(slvt_pattern)       {}
 set kit(slvt_max_pct)       100
 set kit(vt_twins)           {}

@@ -39,15 +39,40 @@ proc load_netlist {} {
     link_design $::env(TOP)
 }
 
+# The kit's wire file, scaled to the extraction that sign-off reads, and the
+# cuts at the resistance of the kit's LEF
+proc set_kit_rc {} {
+    source $::kit(set_rc)
+    set scale $::kit(wire_rc_scale)
+    if {$scale != 1.0} {
+        set in [open $::kit(set_rc)]
+        foreach line [split [read $in] \n] {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc -layer $layer -resistance [expr {$scale * $resistance}] -capacitance [expr {$scale * $capacitance}]
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc $kind -resistance [expr {$scale * $resistance}] -capacitance [expr {$scale * $capacitance}]
+            }
+        }
+        close $in
+    }
+    foreach {via ohms} $::kit(cut_ohms) {
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $via] setResistance $ohms
+    }
+}
+
 # Port budgets count from the mean clock arrival once a tree exists, so the
 # constraints are read again after the tree with the flag set.
 proc load_constraints {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     read_sdc $::env(SDC)
+    if {$::kit(max_slew) ne ""} {
+        set_max_transition $::kit(max_slew) [current_design]
+    }
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
-    source $::kit(set_rc)
+    set_kit_rc
     foreach {layer resistance} $::kit(upper_layer_rc) {
         set_layer_rc -layer $layer -resistance $resistance -capacitance 1e-10
     }

@@ -35,3 +35,26 @@ proc repeating_pitch {longest die_width step} {
     set count [expr {int(ceil($die_width / $longest))}]
     return [expr {round($die_width / $count / $step) * $step}]
 }
+
+# Drop at the middle of a wire fed at both ends, span apart
+proc line_drop {density strip ohms span} {
+    return [expr {$density * $strip * $ohms * $span ** 2 / 8.0}]
+}
+
+# Least width of the layer's width table at or above a width
+proc on_width_table {layer width} {
+    if {![dict exists $::kit(width_steps) $layer]} { return [expr {ceil($width / 0.004 - 1e-9) * 0.004}] }
+    lassign [dict get $::kit(width_steps) $layer] first step
+    set steps [expr {max(0, int(ceil(($width - $first) / $step - 1e-9)))}]
+    return [expr {$first + $steps * $step}]
+}
+
+# Lowest and highest pin of the pass-through on its own layer
+proc pass_band {plan} {
+    set offsets {}
+    dict for {name pin} [dict get $plan pins] {
+        lassign $pin edge layer offset
+        if {$layer eq $::kit(pass_layer) && $edge in {west east}} { lappend offsets $offset }
+    }
+    return [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
