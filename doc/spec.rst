@@ -66,6 +66,27 @@ offered, because with absorption defined by symbol number (section 3.4) an II
 of 14 cycles cannot absorb more than one row in two symbols without a queue,
 and then gives no throughput over 2.
 
+The value was set from the first synthesis of the whole block at the slow
+corner, to come nearest each product's planned size. One value cannot serve
+both, so each product's design file sets it by the define ``IRC_ROTATORS``.
+The synthesized cell counts are given in the following table.
+
+.. table:: Synthesized cells by rotator count
+
+   ==========  ============  ============  ============  ========
+   Product     Planned       1 rotator     2 rotators    Chosen
+   ==========  ============  ============  ============  ========
+   ASAP7       46,000        34,738        40,943        2
+   IHP         30,000        52,328        62,525        1
+   ==========  ============  ============  ============  ========
+
+Placement adds scan, repair and clock cells, so the ASAP7 block with two
+engines places at 45,509 cells. The IHP block stays about twice its plan with
+one engine, because the kit has no adder cells and the 24-bit CORDIC adders
+and the solver's multiplier map to many small gates. It places at 60,332
+cells. Its synthesized netlist of 50,965 cells lies within sign-off's bar of
+1.5 times the locked size of 60,000.
+
 3. Data flow
 ============
 
