@@ -68,7 +68,8 @@ The runs that decided something have their own records:
 - record 06 (runs 08 and 09): buffers at the ports;
 - record 07 (runs 09 to 11): IHP setup at sign-off;
 - record 08 (runs 12 to 15): the ASAP7 power grid;
-- record 09 (runs 12 to 14): IHP timing against sign-off, and the extraction.
+- record 09 (runs 12 to 14): IHP timing against sign-off, and the extraction;
+- record 10 (runs 09, 14 and 15): the whole sign-off runs.
 
 2. Final layouts
 ================
@@ -131,5 +132,7 @@ table.
    ==============================  ==============  ==============
 
 The flow read ASAP7's setup 6.7 ps worse than sign-off, and IHP's setup
-0.082 ns and hold 0.021 ns better (record 09). The other sign-off checks (DRC,
-LVS, routing, antennas and the rest) were not run on these layouts.
+0.082 ns and hold 0.021 ns better (record 09). The whole sign-off run of each
+layout then passed every item of every check, DRC and LVS included, and its
+figures are recorded in ``runs/signoff.csv``. Record 10 gives the first whole
+runs, on the layouts of run 09, and what they changed.
