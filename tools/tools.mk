@@ -104,8 +104,8 @@ endef
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The pair's RTL is the block's, so its mutants are drawn at the block alone
-CI_CHECKS_irc  = lock,design,bench,mutants
+# The pair's RTL is the block's, so its coverage and mutants are measured at the block alone
+CI_CHECKS_irc  = lock,design,bench,coverage,mutants
 CI_CHECKS_pair = lock,design,bench
 
 # config, input of the early run
