@@ -109,6 +109,18 @@ stage  = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after placement"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# The longest R column follows a restart, with delta (1 - 2^-k) and one
+# 12-bit element, 523,784 at delta 2^19 - 1 and k = 10. Its length then only
+# falls, since 12-bit rows alone settle near 2^16.
+[[coverage.exclude]]
+module = "irc_cordic_round"
+text   = ["rounded[21]"]
+reason = "no engine output leaves 20 bits, because an R column and its row element stay below 2^19 - 500 for every sample, delta and k, so neither saturation arm is reached"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

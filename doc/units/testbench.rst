@@ -295,6 +295,48 @@ Output register loaded whatever ``sym_tready`` is        backpressure
 One bit of the pass-through data inverted                resets
 =======================================================  ==============
 
+4.1 Coverage
+------------
+
+The sign-off command measures line and branch coverage of the RTL over the ten
+block runs together, and counts the instances of one module as one. Its bar is
+90% of the lines and 90% of the branches. The figures of the coverage check of
+each block configuration are given in the following table.
+
+.. table:: Coverage of the block runs
+
+   ==================  =======  =====================  =====================
+   Configuration       Engines  Lines                  Branches
+   ==================  =======  =====================  =====================
+   ``irc_asap7``       2        100% (819 of 819)      100% (318 of 318)
+   ``irc_ihp``         1        100% (819 of 819)      100% (318 of 318)
+   ==================  =======  =====================  =====================
+
+Without the exclusion below, both configurations reach 99.5% of the lines (819
+of 823) and 99.4% of the branches (318 of 320). The lines and branches left
+are the two saturation arms of the engine output rounding, which no input can
+reach. The exclusion stands in the sign-off files of both configurations and is
+listed in the following table.
+
+.. list-table:: Coverage exclusions
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Module
+     - Line text
+     - Reason
+   * - ``irc_cordic_round``
+     - ``rounded[21]``
+     - No engine output leaves 20 bits, so neither saturation arm is taken.
+       The longest R column follows a restart, where it holds delta
+       (1 - 2\ :sup:`-k`) and one 12-bit element. Its length is then 523,784
+       at delta 2\ :sup:`19` - 1 and k = 10, below the limit of 524,287. The
+       length can only fall from there, because 12-bit rows alone hold it
+       near 2\ :sup:`16`.
+       The reference model, run at delta 2\ :sup:`19` - 1 with clipped
+       full-scale input at k = 3 and k = 10, gives no engine output above
+       523,784 and no saturation.
+
 5 Open items
 ============
 
