@@ -19,7 +19,6 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 1.0
-PLACED_GROWTH = 10.0
 BAND_LIMIT = 80.0
 BAND_SPREAD = 1.25
 CHAINS = 8
@@ -256,8 +255,9 @@ def main():
     core = [min(box[0] for box in bands.values()), min(box[1] for box in bands.values()),
             max(box[2] for box in bands.values()), max(box[3] for box in bands.values())]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    if abs(100.0 * plan["density"] - UTILIZATION) > UTILIZATION_TOLERANCE:
-        miss("floorplan density %.2f%%, the target is %.0f%%" % (100.0 * plan["density"], UTILIZATION))
+    outline = [float(value) for value in settings.get("outline", [])]
+    if len(outline) != 2 or abs(outline[0] - width) > 1e-3 or abs(outline[1] - height) > 1e-3:
+        miss("outline %.3f x %.3f um, the frozen outline is %s" % (width, height, " x ".join(settings.get("outline", ["(unset)"]))))
 
     used = 0.0
     band_area = {name: 0.0 for name in bands}
@@ -283,8 +283,8 @@ def main():
                 band_area[band] += area
     utilization = 100.0 * used / core_area
     note("placed utilization %.2f%%" % utilization)
-    if not UTILIZATION - UTILIZATION_TOLERANCE <= utilization <= UTILIZATION + PLACED_GROWTH:
-        miss("placed utilization %.2f%% outside %.0f to %.0f%%" % (utilization, UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + PLACED_GROWTH))
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        miss("placed utilization %.2f%%, the target is %.0f%%" % (utilization, UTILIZATION))
     if outside:
         miss("%d cells outside the core" % outside)
     fills = {}

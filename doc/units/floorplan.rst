@@ -10,18 +10,20 @@ Loches-IRC floorplan
 1. Outline
 ==========
 
-The block is a rectangle whose die is 1.5 times as high as it is wide. The
-core holds the synthesized cells at 58% utilization, counted with every flop
-already replaced by its scan twin, because the scan swap follows the
-floorplan. The floorplan script computes the outline from the netlist that it
-reads, so the sizes below follow each new synthesis without an edit.
+The block is a rectangle whose die is 1.5 times as high as it is wide, with
+58% of its core taken by the placed cells and taps. The outline was fixed at
+RTL freeze and stands in each kit's layout settings, so that a later
+synthesis does not move it.
 
-With a cell area *A*, a utilization *u* of 0.58, an aspect *k* of 1.5 and
-core margins *mx* and *my*, the core area is *C* = *A* / *u*, and the die
-width *W* solves (*W* - 2 *mx*)(*k* *W* - 2 *my*) = *C*. The core width is then
-rounded to whole sites and the core height to whole rows, and the die adds the
-margins back. The rounding moves the aspect by less than one row height over
-the die height.
+With a placed area *A* (cells and taps), a utilization *u* of 0.58, an aspect
+*k* of 1.5 and core margins *mx* and *my*, the core area is *C* = *A* / *u*,
+and the die width *W* solves (*W* - 2 *mx*)(*k* *W* - 2 *my*) = *C*. The core
+width is then rounded to a whole number of width steps and the core height to
+whole rows, and the die adds the margins back. The width step is a whole
+number of sites and of tracks of every vertical layer that carries pins
+(0.432 um, eight sites and nine M5 tracks, on ASAP7, and one 0.48 um site on
+IHP). An abutted neighbour is then offset by a whole number of tracks, and
+finds every pin of the block on its own tracks.
 
 The margins are given in the following table. Each is a whole number of sites
 in x and of rows in y, so that cell pins stay on the routing grid.
@@ -35,21 +37,24 @@ in x and of rows in y, so that cell pins stay on the routing grid.
    IHP SG13G2  0.480         3.780      7.680 (16 sites), 7.560 (2 rows)
    ==========  ============  =========  ========================================
 
-For the plan's trial estimate on ASAP7 (a scan cell area of 6,460 um2), the
-core area is 6,460 / 0.58 = 11,140 um2 and the die width is 88.0 um, so the die
-is 88 x 132 um. Tap cells (ASAP7 only) add about 0.4 points of utilization on
-top of the 58%.
+The placed areas of the freeze candidate come from the placement stage of
+layout run 16 on ASAP7 and run 14 on IHP, whose outlines held the synthesized
+cells and their scan twins at 58% and so placed at 60.2% and 61.6%. The
+frozen outlines are given in the following table.
 
-The synthesized netlists give the outlines in the following table.
+.. table:: Outline fixed at RTL freeze
 
-.. table:: Outlines from the synthesized netlists
+   ==========  ==============  ==========================  ==========================  ===========
+   Kit         Placed area     Die (um, um2)               Core (um, um2)              Utilization
+   ==========  ==============  ==========================  ==========================  ===========
+   ASAP7       6,671.2 um2     89.424 x 134.190, 11,999.8  87.264 x 132.030, 11,521.5  57.9%
+   IHP SG13G2  896,442 um2     1,027.680 x 1,542.240,      1,012.320 x 1,527.120,      58.0%
+                               1,584,929                   1,545,934
+   ==========  ==============  ==========================  ==========================  ===========
 
-   ==========  ==========  ==============  ==============  ========================
-   Kit         Cells       Cell area       Scan increase   Die (um)
-   ==========  ==========  ==============  ==============  ========================
-   ASAP7       40,943      5,842.8 um2     548.8 um2       87.534 x 131.220
-   IHP SG13G2  50,990      746,909 um2     96,657 um2      997.440 x 1,496.880
-   ==========  ==========  ==============  ==============  ========================
+The ASAP7 placed area holds 6,622.1 um2 of cells and 49.1 um2 of taps. IHP
+needs no taps. The die areas are the goal on ``die_area_um2`` in each block's
+sign-off configuration.
 
 2. Bands
 ========

@@ -32,7 +32,7 @@ proc asap7_libraries {corner} {
 set kit(corners)    {slow fast}
 set kit(libs,slow)  [asap7_libraries SS]
 set kit(libs,fast)  [asap7_libraries FF]
-set kit(libs,typ)   [asap7_libraries TT]
+set kit(libs,typical)  [asap7_libraries TT]
 
 # Weak and stacked cells crowd M1 and M2 pins, as in the kit's own flow.
 set kit(dont_use)   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC*}
@@ -44,7 +44,11 @@ set kit(dont_use)   {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICGx*DC*}
 set kit(site)          asap7sc7p5t
 set kit(row_height)    0.270
 set kit(site_width)    0.054
+# Die width and height fixed at RTL freeze
+set kit(outline)       {89.424 134.190}
 set kit(core_margin)   {1.080 1.080}
+# Eight sites, nine M5 tracks: the least width that both repeat in
+set kit(width_grid)    0.432
 set kit(tracks)        $platform/openRoad/make_tracks.tcl
 set kit(tap_cell)      TAPCELL_ASAP7_75t_R
 set kit(tap_distance)  25

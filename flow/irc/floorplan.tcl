@@ -11,26 +11,23 @@ load_constraints
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core holds the synthesized cells, with every flop as its scan twin,
-# at the specification's utilization; the die is 1.5 times as high as wide.
-set utilization   0.58
-set aspect        1.5
-set synth_area    [cell_area [logic_cells]]
-set scan_increase [scan_area_increase]
-set cell_area     [expr {$synth_area + $scan_increase}]
-set core_target   [expr {$cell_area / $utilization}]
-
-# (W - 2 mx) (aspect W - 2 my) = core area, solved for the die width W
+# The outline is fixed at RTL freeze. It holds the placed cells and taps of
+# the freeze candidate at the specification's utilization, 1.5 times as high
+# as wide, with the width a whole number of grid steps, so that an abutted
+# neighbour finds the pins of the vertical pin layer on its own tracks.
+lassign $kit(outline)     die_width die_height
 lassign $kit(core_margin) margin_x margin_y
-set linear      [expr {2.0 * $margin_y + 2.0 * $aspect * $margin_x}]
-set constant    [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_width   [expr {($linear + sqrt($linear ** 2 - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
 set sites       [expr {round(($die_width - 2.0 * $margin_x) / $kit(site_width))}]
-set rows        [expr {round(($aspect * $die_width - 2.0 * $margin_y) / $kit(row_height))}]
+set rows        [expr {round(($die_height - 2.0 * $margin_y) / $kit(row_height))}]
 set core_width  [expr {$sites * $kit(site_width)}]
 set core_height [expr {$rows * $kit(row_height)}]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
+set steps       [expr {$core_width / $kit(width_grid)}]
+if {abs($core_width + 2.0 * $margin_x - $die_width) > 1e-6 || abs($core_height + 2.0 * $margin_y - $die_height) > 1e-6
+    || abs($steps - round($steps)) > 1e-6} {
+    error "outline $kit(outline) is off the site, row or width grid"
+}
+set synth_area    [cell_area [logic_cells]]
+set scan_increase [scan_area_increase]
 
 initialize_floorplan -site $kit(site) \
     -die_area  [list 0 0 $die_width $die_height] \
@@ -45,8 +42,9 @@ if {$kit(tracks) ne ""} {
 }
 set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
 
-figure synth_area_um2   [format %.1f $synth_area]
+figure synth_area_um2    [format %.1f $synth_area]
 figure scan_increase_um2 [format %.1f $scan_increase]
+figure scan_density      [format %.4f [expr {($synth_area + $scan_increase) / ($core_width * $core_height)}]]
 figure die_width_um     [format %.3f $die_width]
 figure die_height_um    [format %.3f $die_height]
 figure aspect           [format %.4f [expr {$die_height / $die_width}]]
@@ -139,8 +137,6 @@ dict set regions M.pass   [list [list $centre_x0 $pass_y0 $centre_x1 $pass_y1]]
 dict set regions M.centre [list [list $centre_x0 $m_y0 $centre_x1 $pass_y0] [list $centre_x0 $pass_y1 $centre_x1 $m_y1]]
 
 dict set plan kit            $::env(KIT)
-dict set plan utilization    $utilization
-dict set plan aspect         $aspect
 dict set plan density        [format %.4f $density]
 dict set plan pass_middle    $middle
 dict set plan bands          $bands

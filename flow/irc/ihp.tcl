@@ -21,7 +21,7 @@ set kit(cut_ohms)   {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2
 set kit(corners)    {slow fast}
 set kit(libs,slow)  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set kit(libs,fast)  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set kit(libs,typ)   [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+set kit(libs,typical)  [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 set kit(dont_use)   {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_*IOPad*}
 
@@ -33,7 +33,11 @@ set kit(site)          CoreSite
 set kit(row_height)    3.78
 set kit(site_width)    0.48
 # x on the 0.48 um site and Metal2 grid, y on whole rows and the Metal1 grid
+# Die width and height fixed at RTL freeze
+set kit(outline)       {1027.68 1542.24}
 set kit(core_margin)   {7.68 7.56}
+# One site, one track of every vertical layer
+set kit(width_grid)    0.48
 # Tracks on the cells' grid: vertical layers on the 0.48 um site, horizontal
 # layers nine to a 3.78 um row. The platform's own tracks miss the pins.
 set kit(tracks)        {}
