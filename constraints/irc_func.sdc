@@ -8,8 +8,11 @@ source $sdc_folder/irc_kit.sdc
 
 set ::irc::mode          func
 set ::irc::prefixes      {""}
-set ::irc::input_offset  0.0
-set ::irc::output_offset 0.0
+foreach clock {clk reg_clk} {
+    set ::irc::offset($clock)       0.0
+    set ::irc::early(input,$clock)  0.0
+    set ::irc::early(output,$clock) 0.0
+}
 
 source $sdc_folder/irc_clocks.sdc
 

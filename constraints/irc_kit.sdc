@@ -30,8 +30,20 @@ if {$::irc::kit eq "asap7"} {
     set ::irc::driver               BUFx4_ASAP7_75t_R
     set ::irc::driver_pin           Y
     set ::irc::load                 4.0
-    set ::irc::planned_insertion    300.0
-    set ::irc::planned_ring_delay   30.0
+
+    # Mean register clock arrival behind the block's clock pins, from the
+    # routed block's timing views, and the ring's clock delay from the
+    # pair's clock pins to the blocks' pins, as the routed pair measures it
+    # and as its layout plans it, by corner
+    array set ::irc::block_arrival {
+        clk,slow         136.7  clk,typical      103.2  clk,fast          84.7
+        reg_clk,slow      69.0  reg_clk,typical   52.2  reg_clk,fast      42.9
+    }
+    array set ::irc::planned_ring {slow 75.0 fast 45.0}
+    array set ::irc::ring_arrival {
+        clk,slow          65.3  clk,typical       47.9  clk,fast          38.5
+        reg_clk,slow      67.8  reg_clk,typical   49.0  reg_clk,fast      38.6
+    }
 
 # ----------------------------------------------------------------------------
 # IHP SG13G2, in ns and pF
@@ -49,8 +61,16 @@ if {$::irc::kit eq "asap7"} {
     set ::irc::driver               sg13g2_buf_4
     set ::irc::driver_pin           X
     set ::irc::load                 0.010
-    set ::irc::planned_insertion    2.000
-    set ::irc::planned_ring_delay   0.250
+
+    array set ::irc::block_arrival {
+        clk,slow          1.183  clk,typical       0.784  clk,fast          0.557
+        reg_clk,slow      0.713  reg_clk,typical   0.460  reg_clk,fast      0.317
+    }
+    array set ::irc::planned_ring {slow 0.300 fast 0.140}
+    array set ::irc::ring_arrival {
+        clk,slow          0.290  clk,typical       0.180  clk,fast          0.130
+        reg_clk,slow      0.280  reg_clk,typical   0.180  reg_clk,fast      0.130
+    }
 
 } else {
     error "irc_kit.sdc: unknown kit $::irc::kit"
@@ -60,26 +80,29 @@ if {$::irc::kit eq "asap7"} {
 # Settings from the caller
 # ----------------------------------------------------------------------------
 
-# Hand-off views are written without drivers
+# Hand-off views are written without port drivers (irc_views.sdc)
 set ::irc::views 0
-if {[info exists ::irc_views]} {
-    set ::irc::views $::irc_views
-} elseif {[info exists ::env(IRC_VIEWS)]} {
-    set ::irc::views $::env(IRC_VIEWS)
+
+# Sign-off reads each corner in a session of its own and names its role.
+# The flow loads the slow and fast corners together.
+set ::irc::role ""
+if {[info exists ::SIGNOFF_ROLE]} {
+    set ::irc::role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set ::irc::role $::env(SIGNOFF_ROLE)
 }
 
-# Measured insertion and ring delays replace the planned ones
-set ::irc::insertion  $::irc::planned_insertion
-set ::irc::ring_delay $::irc::planned_ring_delay
-if {[info exists ::irc_insertion]} {
-    set ::irc::insertion $::irc_insertion
-} elseif {[info exists ::env(IRC_INSERTION)]} {
-    set ::irc::insertion $::env(IRC_INSERTION)
-}
-if {[info exists ::irc_ring_delay]} {
-    set ::irc::ring_delay $::irc_ring_delay
-} elseif {[info exists ::env(IRC_RING_DELAY)]} {
-    set ::irc::ring_delay $::env(IRC_RING_DELAY)
+# Register clock arrival behind a pair's clock port at a corner, by default
+# the session's own. The layout is built against the planned ring delay, so
+# that it does not follow its own measurement.
+proc ::irc::pair_arrival {clock {role ""} {ring measured}} {
+    if {$role eq ""} { set role $::irc::role }
+    if {$ring eq "planned"} {
+        set delay $::irc::planned_ring($role)
+    } else {
+        set delay $::irc::ring_arrival($clock,$role)
+    }
+    return [expr {$::irc::block_arrival($clock,$role) + $delay}]
 }
 
 # Share of a clock's period, rounded up to the kit's resolution

@@ -8,17 +8,20 @@ source /opt/signoff/sdc.tcl
 set ::irc::outside(clk)     [at_mean_arrival clk]
 set ::irc::outside(reg_clk) [at_mean_arrival reg_clk]
 
-# Delay on inputs and outputs, as a share of the clock's period
+# Delay on inputs and outputs, as a share of the clock's period, moved by
+# the clock's offsets at a level without registers of its own
 proc ::irc::inputs {clock percent ports} {
-    set latest [expr {[::irc::share $clock $percent] + $::irc::input_offset}]
-    set_input_delay {*}$::irc::outside($clock) -max $latest $ports
-    set_input_delay {*}$::irc::outside($clock) -min 0.0     $ports
+    set latest   [expr {[::irc::share $clock $percent] + $::irc::offset($clock)}]
+    set earliest $::irc::early(input,$clock)
+    set_input_delay {*}$::irc::outside($clock) -max $latest   $ports
+    set_input_delay {*}$::irc::outside($clock) -min $earliest $ports
 }
 
 proc ::irc::outputs {clock percent ports} {
-    set latest [expr {[::irc::share $clock $percent] - $::irc::output_offset}]
-    set_output_delay {*}$::irc::outside($clock) -max $latest $ports
-    set_output_delay {*}$::irc::outside($clock) -min 0.0     $ports
+    set latest   [expr {[::irc::share $clock $percent] - $::irc::offset($clock)}]
+    set earliest [expr {-$::irc::early(output,$clock)}]
+    set_output_delay {*}$::irc::outside($clock) -max $latest   $ports
+    set_output_delay {*}$::irc::outside($clock) -min $earliest $ports
 }
 
 # ----------------------------------------------------------------------------
@@ -72,12 +75,14 @@ foreach prefix $::irc::prefixes {
 }
 
 # ----------------------------------------------------------------------------
-# Test controls, free in the flow alone
+# Test controls, free in the flow and the views
 # ----------------------------------------------------------------------------
 
-if {$::irc::mode eq "flow"} {
+if {$::irc::mode in {flow views}} {
     ::irc::inputs clk 50 [get_ports scan_en]
+}
 
+if {$::irc::mode eq "flow"} {
     # scan_mode changes only between test sessions, and sign-off times each of its
     # values as a mode of its own, so no path starts at the pin.
     set_false_path -from [get_ports scan_mode]

@@ -14,28 +14,40 @@ SDC      ?= constraints/$(BLOCK)_flow.sdc
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(if $(filter ihp,$(KIT)),ihp-sg13g2,$(KIT))
 
-FLOW_STAGES = 1_floorplan 2_scan 3_pdn 4_place 5_cts 6_grt 7_final 8_eco
-FLOW_COMMON = $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/units.tcl flow/$(BLOCK)/$(KIT).tcl
+FLOW_COMMON = $(wildcard flow/lib/*.tcl flow/irc/setup.tcl flow/irc/$(KIT).tcl flow/$(BLOCK)/setup.tcl \
+                         flow/$(BLOCK)/units.tcl flow/$(BLOCK)/$(KIT).tcl)
+
+# The pair is built on the block's views
+BLOCK_VIEWS ?= build/pnr/irc_$(KIT)
+PAIR_VIEWS   = $(BLOCK_VIEWS)/loches_irc.lef $(foreach corner,slow typical fast,$(BLOCK_VIEWS)/loches_irc_$(corner).lib)
 
 # Handed to each stage alone, so that a sub-make for another kit derives its own
-PNR_ENV = KIT=$(KIT) TOP=$(TOP) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) \
-          SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+PNR_ENV = KIT=$(KIT) BLOCK=$(BLOCK) TOP=$(TOP) THREADS=$(THREADS) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) \
+          SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(BLOCK_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
+# A stage without a script of the level's own runs the block's.
+stage_script = $(firstword $(wildcard flow/$(BLOCK)/$(1).tcl) flow/irc/$(1).tcl)
+
 # stage database, its script, the database before it
 define flow_stage
-$(PNR_DIR)/$(1).odb: flow/$(BLOCK)/$(2).tcl $(3) $(FLOW_COMMON)
+$(PNR_DIR)/$(1).odb: $(call stage_script,$(2)) $(3) $(FLOW_COMMON)
 	@mkdir -p $(PNR_DIR)/logs
-	$(PNR_ENV) $(PNR_RUN) flow/$(BLOCK)/$(2).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -40 $(PNR_DIR)/logs/$(1).log; exit 1)
+	$(PNR_ENV) $(PNR_RUN) $(call stage_script,$(2)) > $(PNR_DIR)/logs/$(1).log 2>&1 || (tail -40 $(PNR_DIR)/logs/$(1).log; exit 1)
 	@grep '^FIGURE' $(PNR_DIR)/logs/$(1).log || true
 endef
 
+ifeq ($(BLOCK),pair)
+$(eval $(call flow_stage,1_floorplan,floorplan,$(NETLIST) $(SDC) flow/$(BLOCK)/pins.tcl $(PAIR_VIEWS)))
+$(eval $(call flow_stage,3_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
+else
 $(eval $(call flow_stage,1_floorplan,floorplan,$(NETLIST) $(SDC) flow/$(BLOCK)/pins.tcl))
 $(eval $(call flow_stage,2_scan,scan,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_pdn,pdn,$(PNR_DIR)/2_scan.odb))
+endif
 $(eval $(call flow_stage,4_place,place,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call flow_stage,5_cts,clock,$(PNR_DIR)/4_place.odb))
 $(eval $(call flow_stage,6_grt,route,$(PNR_DIR)/5_cts.odb))
@@ -48,6 +60,36 @@ pnr-place:     $(PNR_DIR)/4_place.odb
 pnr-cts:       $(PNR_DIR)/5_cts.odb
 pnr-grt:       $(PNR_DIR)/6_grt.odb
 pnr-route:     $(PNR_DIR)/8_eco.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner, from the views' own constraints
+VIEW_CORNERS = slow typical fast
+
+define view_rule
+$(PNR_DIR)/$(TOP)_$(1).lib: $(PNR_DIR)/8_eco.odb flow/irc/views.tcl constraints/irc_views.sdc $(FLOW_COMMON)
+	$(PNR_ENV) VIEW_CORNER=$(1) SDC=constraints/irc_views.sdc $(PNR_RUN) flow/irc/views.tcl > $(PNR_DIR)/logs/9_view_$(1).log 2>&1 \
+	    || (tail -40 $(PNR_DIR)/logs/9_view_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+$(PNR_DIR)/$(TOP).lef: $(PNR_DIR)/$(TOP)_slow.lib
+
+.PHONY: pnr-views pnr-arrival
+pnr-views: $(PNR_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib)
+
+# The pair's clock arrival at the blocks, from which its port budgets follow
+define arrival_rule
+$(PNR_DIR)/arrival_$(1).figures.tcl: $(PNR_DIR)/8_eco.odb flow/pair/arrival.tcl $(FLOW_COMMON)
+	$(PNR_ENV) VIEW_CORNER=$(1) $(PNR_RUN) flow/pair/arrival.tcl > $(PNR_DIR)/logs/9_arrival_$(1).log 2>&1 \
+	    || (tail -40 $(PNR_DIR)/logs/9_arrival_$(1).log; exit 1)
+	@grep '^FIGURE insertion' $(PNR_DIR)/logs/9_arrival_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call arrival_rule,$(corner))))
+
+pnr-arrival: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/arrival_$(corner).figures.tcl)
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -75,19 +117,23 @@ STREAM_LEFS_ihp   = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13
 STREAM_GDS_ihp    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 STREAM_MAP_ihp    = $(PLATFORM_DIR)/sg13g2.map
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb flow/lib/stream.py
+# The pair takes the routed blocks' layout in place of their abstract.
+STREAM_BLOCK_LEFS = $(if $(filter pair,$(BLOCK)),$(BLOCK_VIEWS)/loches_irc.lef)
+STREAM_BLOCK_GDS  = $(if $(filter pair,$(BLOCK)),$(BLOCK_VIEWS)/final.gds)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb flow/lib/stream.py $(STREAM_BLOCK_GDS)
 	klayout -zz -rd def_file=$(PNR_DIR)/final.def -rd out_file=$@ -rd top_name=$(TOP) \
 	    -rd tech_file=$(STREAM_TECH_$(KIT)) -rd map_file="$(STREAM_MAP_$(KIT))" \
-	    -rd lef_files="$(STREAM_LEFS_$(KIT))" -rd gds_files="$(STREAM_GDS_$(KIT))" \
+	    -rd lef_files="$(STREAM_LEFS_$(KIT)) $(STREAM_BLOCK_LEFS)" -rd gds_files="$(STREAM_GDS_$(KIT)) $(STREAM_BLOCK_GDS)" \
 	    -r flow/lib/stream.py > $(PNR_DIR)/logs/8_gds.log 2>&1 || (tail -20 $(PNR_DIR)/logs/8_gds.log; exit 1)
 	@tail -1 $(PNR_DIR)/logs/8_gds.log
 
 # Picture of the placed or routed block, for the documents
 PNR_IMAGE_STAGE ?= final
 PNR_IMAGE_WIDTH ?= 400
-$(PNR_DIR)/$(BLOCK)_$(KIT).png: $(PNR_DIR)/$(PNR_IMAGE_STAGE).def flow/$(BLOCK)/image.tcl
+$(PNR_DIR)/$(BLOCK)_$(KIT).png: $(PNR_DIR)/$(PNR_IMAGE_STAGE).def flow/irc/image.tcl
 	$(PNR_ENV) IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=$(PNR_IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/$(BLOCK)/image.tcl > $(PNR_DIR)/logs/image.log 2>&1 || (tail -20 $(PNR_DIR)/logs/image.log; exit 1)
+	    openroad -exit flow/irc/image.tcl > $(PNR_DIR)/logs/image.log 2>&1 || (tail -20 $(PNR_DIR)/logs/image.log; exit 1)
 	magick $@ -colors 64 PNG8:$@
 
 .PHONY: pnr-gds pnr-image

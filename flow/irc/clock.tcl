@@ -3,7 +3,7 @@
 # Loches-IRC clock tree from the north middle entry
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. $::env(BLOCK) setup.tcl]
 load_stage 4_place
 load_constraints
 

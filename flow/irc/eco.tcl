@@ -3,7 +3,7 @@
 # Loches-IRC hold repair on extracted wires
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. $::env(BLOCK) setup.tcl]
 load_stage 7_final
 load_constraints 1
 
@@ -142,6 +142,8 @@ if {$kit(antenna_cell) ne ""} {
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
+
+figure abutted_nets [join_abutted_pins]
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

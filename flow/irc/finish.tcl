@@ -3,7 +3,7 @@
 # Loches-IRC detailed routing and fill
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. $::env(BLOCK) setup.tcl]
 load_stage 6_grt
 load_constraints 1
 
@@ -38,6 +38,8 @@ if {$kit(antenna_cell) ne ""} {
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+
+figure abutted_nets [join_abutted_pins]
 
 # The database is written before extraction, which drops the router's patches.
 write_db [stage_file 7_final odb]

@@ -11,6 +11,9 @@ read_lef $kit(tech_lef)
 foreach lef $kit(cell_lefs) {
     read_lef $lef
 }
+if {$::env(BLOCK) eq "pair"} {
+    read_lef [file join $::env(BLOCK_VIEWS) loches_irc.lef]
+}
 read_def $::env(IMAGE_DEF)
 
 # Cells and pins: the supply straps would hide the bands at this size.

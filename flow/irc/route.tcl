@@ -3,7 +3,7 @@
 # Loches-IRC global routing and repair
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. $::env(BLOCK) setup.tcl]
 load_stage 5_cts
 load_constraints 1
 

@@ -18,6 +18,12 @@ file mkdir $::env(PNR_DIR)
 # Libraries and corners
 # ----------------------------------------------------------------------------
 
+# A session that writes a timing view loads its corner alone, since with
+# several loaded every view takes the slow corner's clock-to-output.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set kit(corners) [list $::env(VIEW_CORNER)]
+}
+
 read_lef $kit(tech_lef)
 foreach lef $kit(cell_lefs) {
     read_lef $lef

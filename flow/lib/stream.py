@@ -71,5 +71,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out_file)
+# No timestamps, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out_file, save)
 print("stream: %s with %d kinds of cell" % (out_file, len(abstracts & macros)))
