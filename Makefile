@@ -108,6 +108,48 @@ $(addprefix pnr-,$(KITS)): pnr-%:
 pnr-pair-asap7 pnr-pair-ihp: pnr-pair-%:
 	$(MAKE) $(PNR_TARGET) KIT=$* BLOCK=pair
 
+# Insertion and skew of each block at every corner, the pair's arrival at
+# its blocks, and the SLVT share, against the targets
+.PHONY: clocks $(addprefix clocks-,$(KITS))
+$(addprefix clocks-,$(KITS)): clocks-%:
+	$(MAKE) pnr-views KIT=$* BLOCK=irc
+	$(MAKE) pnr-arrival KIT=$* BLOCK=pair
+	python3 scripts/check_clock_tree.py --kit $* --block build/pnr/irc_$* --pair build/pnr/pair_$* \
+	    --report build/pnr/pair_$*/clock_tree.txt
+
+clocks: clocks-asap7 clocks-ihp
+
+# ----------------------------------------------------------------------------
+# Flat timing of the pair
+# ----------------------------------------------------------------------------
+
+# Boundary slacks of the routed pair through the block's timing views and
+# through both blocks' netlists, at every corner, then their comparison.
+# The layouts are read as they stand and never rebuilt from here, so the
+# sessions, a few seconds each, run on every call.
+FLAT_DIR     = build/flat/$(KIT)
+FLAT_PAIR    = build/pnr/pair_$(KIT)
+FLAT_CORNERS = slow typical fast
+FLAT_THREADS = 4
+
+.PHONY: flat flat-asap7 flat-ihp
+flat:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/*.tsv $(FLAT_DIR)/*.rpt $(FLAT_DIR)/compare.txt
+	@for corner in $(FLAT_CORNERS); do \
+	    for analysis in views flat; do \
+	        log=$(FLAT_DIR)/$${corner}_$$analysis.log; \
+	        KIT=$(KIT) THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PAIR_DIR=$(FLAT_PAIR) \
+	            BLOCK_VIEWS=$(BLOCK_VIEWS) FLAT_CORNER=$$corner FLAT_ANALYSIS=$$analysis \
+	            FLAT_OUT=$(FLAT_DIR)/$${corner}_$$analysis $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
+	            && tail -1 $$log || tail -5 $$log; \
+	    done; \
+	done
+	python3 scripts/compare_flat.py --folder $(FLAT_DIR) --corners $(FLAT_CORNERS) --report $(FLAT_DIR)/compare.txt
+
+flat-asap7 flat-ihp: flat-%:
+	$(MAKE) flat KIT=$*
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -117,11 +159,13 @@ early_input = $(firstword $(wildcard build/pnr/$(1)/4_place.def) $(SYNTH_ROOT)/$
 
 $(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_input,$(config)))))
 
-# Both blocks to GDS, the project's own checks, and every level's sign-off.
-# Each failure is the next work, so the rest still runs.
+# Both blocks and both pairs to GDS with their views, the project's own
+# checks, and every level's sign-off, blocks first. Each failure is the next
+# work, so the rest still runs.
 signoff:
-	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-image"
-	$(MAKE) -k scan xcheck $(addprefix signoff-,$(CONFIGS))
+	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-views pnr-image"
+	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds pnr-arrival pnr-image"
+	$(MAKE) -k scan xcheck clocks flat-asap7 flat-ihp $(addprefix signoff-,$(CONFIGS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -74,3 +74,90 @@ Scan is mux-D with 8 chains. Chains 0 to 6 hold the core domain and shift on
 ``clk``, and chain 7 holds the register domain and shifts on ``reg_clk``.
 Shift runs at 100 MHz on ASAP7 and 25 MHz on IHP with ``scan_en`` and
 ``scan_mode`` at 1. Capture runs at the functional clocks.
+
+6. Flat timing of the pair
+==========================
+
+Timing through the block's Liberty models must agree with flat timing of two
+abutted instances within 3% of the period at every corner. The pair level is
+checked for this by ``make flat-asap7`` and ``make flat-ihp``. Each target times
+the routed pair six times, once for each corner and analysis, and then compares
+the two analyses of each corner. The reports are written to ``build/flat/KIT``,
+and the comparison ends with ``FLAT PASS`` or ``FLAT FAIL``, which also fails the
+target. A session takes a few seconds, and a target about 20 seconds.
+
+Both analyses read the pair's routed netlist and extraction, the cell
+libraries of the corner alone, and the pair's functional constraints with the
+port offsets of that corner. Clocks are propagated and the constraints' 5%
+derate applies. The analyses differ in the two instances.
+
+- In the views analysis, each instance is the block's LEF and its Liberty view
+  of the corner.
+- In the flat analysis, each instance is the block's routed netlist, with the
+  block's own extraction of the corner read under the instance's name.
+
+The pair's budgets count from its clock ports, as at the pair level. The
+constraints are therefore read with the clock tree flag cleared, because they
+would otherwise take a register inside a block as the reference of every port
+delay in the flat analysis and count the block's insertion delay twice. The
+clocks are propagated after the constraints are read.
+
+The worst setup and hold slack is taken at 699 boundary points on each side.
+These are every port of the pair but the two clocks, with the paths from each
+input and to each output, and the 97 pass-through pins of ``u_irc1`` at the
+shared edge. A point is matched by the pin that its paths cross, because the
+abutment paths end at the block's pin in the views analysis and at a register
+inside the block in the flat analysis. The points are grouped by interface
+(pass-through in, pass-through out, abutment, branch inputs, symbol output,
+register access, scan and resets).
+
+At each point, the setup and hold slacks of the two analyses may differ by at
+most 3% of the period of the clock that captures the worst path. The limits
+are given in the following table. A point found in one analysis only, a check
+with a path in one analysis only, or a report that is missing or cannot be
+read fails the comparison.
+
+.. table:: Largest difference between views and flat slack at a point
+
+   ==========  ============================  ============================
+   Product     ``clk`` paths                 ``reg_clk`` paths
+   ==========  ============================  ============================
+   ASAP7       30 ps (period 1.000 ns)       60 ps (period 2.000 ns)
+   IHP         0.156 ns (period 5.208 ns)    0.312 ns (period 10.416 ns)
+   ==========  ============================  ============================
+
+The register access ports, chain 7 of the scan ports and ``reg_rst_n`` are
+captured by ``reg_clk``. Every other point is captured by ``clk``.
+
+6.1. Results
+------------
+
+The reset pins carry a bound of one core period that ignores clock latency.
+A Liberty view can only give it as a setup check at the block pin, which
+credits the block's insertion delay, so the views read the reset slack later
+than flat timing does (by 43 to 71 ps on ASAP7 and 0.31 to 0.69 ns on IHP).
+The resets are therefore held to their bound in flat timing alone and left
+out of the comparison. Every point must also meet timing in flat timing.
+
+Both products pass at all three corners on the pair layouts of run 20 of the
+layout runs. The following table gives, for each corner, the largest
+difference between flat and views slack over all points and checks, and the
+worst slack of the flat analysis.
+
+.. table:: Flat against views timing of the pair, run 20
+
+   =======  ========  =================  ==================  ==================
+   Product  Corner    Largest difference Worst flat setup    Worst flat hold
+   =======  ========  =================  ==================  ==================
+   ASAP7    slow      1.3 ps             +81.6 ps            +65.6 ps
+   ASAP7    typical   0.9 ps             +184.6 ps           +37.3 ps
+   ASAP7    fast      0.6 ps             +242.0 ps           +25.0 ps
+   IHP      slow      0.003 ns           +0.142 ns           +0.461 ns
+   IHP      typical   0.003 ns           +0.881 ns           +0.251 ns
+   IHP      fast      0.003 ns           +1.316 ns           +0.151 ns
+   =======  ========  =================  ==================  ==================
+
+The check was seen to fail on bad inputs: with the fast corner's view read as
+the slow one, with one point's views slack moved by 0.160 ns against a limit
+of 0.156 ns, with a point left out of one report, and with a report that was
+missing or cut off in mid-line.
