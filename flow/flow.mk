@@ -118,13 +118,14 @@ STREAM_GDS_ihp    = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 STREAM_MAP_ihp    = $(PLATFORM_DIR)/sg13g2.map
 
 # The pair takes the routed blocks' layout in place of their abstract.
-STREAM_BLOCK_LEFS = $(if $(filter pair,$(BLOCK)),$(BLOCK_VIEWS)/loches_irc.lef)
+STREAM_BLOCK_LEFS = $(if $(filter pair,$(BLOCK)),$(abspath $(BLOCK_VIEWS)/loches_irc.lef))
 STREAM_BLOCK_GDS  = $(if $(filter pair,$(BLOCK)),$(BLOCK_VIEWS)/final.gds)
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/8_eco.odb flow/lib/stream.py $(STREAM_BLOCK_GDS)
 	klayout -zz -rd def_file=$(PNR_DIR)/final.def -rd out_file=$@ -rd top_name=$(TOP) \
 	    -rd tech_file=$(STREAM_TECH_$(KIT)) -rd map_file="$(STREAM_MAP_$(KIT))" \
-	    -rd lef_files="$(STREAM_LEFS_$(KIT)) $(STREAM_BLOCK_LEFS)" -rd gds_files="$(STREAM_GDS_$(KIT)) $(STREAM_BLOCK_GDS)" \
+	    -rd lef_files="$(STREAM_LEFS_$(KIT)) $(STREAM_BLOCK_LEFS)" -rd gds_files="$(STREAM_GDS_$(KIT))" \
+	    -rd block_gds_files="$(STREAM_BLOCK_GDS)" \
 	    -r flow/lib/stream.py > $(PNR_DIR)/logs/8_gds.log 2>&1 || (tail -20 $(PNR_DIR)/logs/8_gds.log; exit 1)
 	@tail -1 $(PNR_DIR)/logs/8_gds.log
 

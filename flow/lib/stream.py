@@ -3,6 +3,7 @@
 # Final DEF merged with the cells' GDS
 # ============================================================================
 
+import os
 import sys
 
 import pya
@@ -14,6 +15,7 @@ tech_file = globals()["tech_file"]
 top_name = globals()["top_name"]
 lef_files = globals()["lef_files"].split()
 gds_files = globals()["gds_files"].split()
+block_gds_files = globals().get("block_gds_files", "").split()
 map_file = globals().get("map_file", "")
 
 # ----------------------------------------------------------------------------
@@ -51,6 +53,23 @@ for gds in gds_files:
     cells.read(gds)
     drawn |= {cell.name for cell in cells.each_cell()}
     layout.read(gds, merge)
+
+# A hardened block's layout brings its own via cells, whose names the DEF
+# reader gives this level's vias too, with other shapes. They take the
+# block's name as a prefix, so that neither overwrites the other; the kit's
+# cells and the block itself keep their names.
+for gds in block_gds_files:
+    block = pya.Layout()
+    block.read(gds)
+    top_cell = block.top_cell()
+    for cell in block.each_cell():
+        if cell.name not in drawn and cell.cell_index() != top_cell.cell_index():
+            cell.name = "%s_%s" % (top_cell.name, cell.name)
+    renamed = out_file + ".block.gds"
+    block.write(renamed)
+    drawn |= {cell.name for cell in block.each_cell()}
+    layout.read(renamed, merge)
+    os.remove(renamed)
 
 macros = set()
 for lef in lef_files:
