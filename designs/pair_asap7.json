@@ -111,7 +111,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/gen_cases.py",
-  "macros": [],
+  "macros": [
+    "loches_irc"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

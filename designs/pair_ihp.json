@@ -113,7 +113,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/gen_cases.py",
-  "macros": [],
+  "macros": [
+    "loches_irc"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/flow.mk",

@@ -48,91 +48,92 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Derived from the block's budgets, moved by the planned insertion and ring
-# clock delay of 0.330 ns until the routed block gives the measured figure
+# The block's budgets moved by the register clock arrival behind the pair's
+# clock ports (the block's mean insertion and the ring's clock delay, as
+# constraints/irc_kit.sdc gives them by corner). Earliest input times take
+# the slow corner's arrival, latest input times the fast corner's and latest
+# output times the slow corner's, so that every corner's constraints meet them.
 [[timing.port]]
 name      = "pt_in_*"
 modes     = ["func"]
-input_ns  = [0, 0.830]
+input_ns  = [0.202, 0.623]
 
 [[timing.port]]
 name      = "pt_out_*"
 modes     = ["func"]
-output_ns = [0, 0.170]
+output_ns = [0, 0.298]
 
 [[timing.port]]
 name      = ["c0_br0_*", "c0_br1_*", "c1_br0_*", "c1_br1_*"]
 modes     = ["func"]
-input_ns  = [0, 0.880]
-output_ns = [0, 0.220]
+input_ns  = [0.202, 0.673]
+output_ns = [0, 0.348]
 
 [[timing.port]]
 name      = ["c0_sym_*", "c1_sym_*"]
 modes     = ["func"]
-input_ns  = [0, 0.780]
-output_ns = [0, 0.120]
+input_ns  = [0.202, 0.573]
+output_ns = [0, 0.248]
 
 [[timing.port]]
 name      = ["c0_cfg_*", "c1_cfg_*"]
 modes     = ["func"]
-input_ns  = [0, 1.130]
-output_ns = [0, 0.470]
+input_ns  = [0.137, 0.881]
+output_ns = [0, 0.663]
 
 [[timing.port]]
 name      = ["c0_scan_in*", "c0_scan_out*", "c1_scan_in*", "c1_scan_out*"]
 modes     = ["func"]
-input_ns  = [0, 0.830]
-output_ns = [0, 0.170]
+input_ns  = [0.202, 0.623]
+output_ns = [0, 0.298]
 
 [[timing.port]]
 name      = "pt_in_*"
 modes     = ["shift"]
-input_ns  = [0, 5.330]
+input_ns  = [0.202, 5.123]
 
 [[timing.port]]
 name      = "pt_out_*"
 modes     = ["shift"]
-output_ns = [0, 4.670]
+output_ns = [0, 4.798]
 
 [[timing.port]]
 name      = ["c0_br0_*", "c0_br1_*", "c1_br0_*", "c1_br1_*"]
 modes     = ["shift"]
-input_ns  = [0, 5.830]
-output_ns = [0, 5.170]
+input_ns  = [0.202, 5.623]
+output_ns = [0, 5.298]
 
 [[timing.port]]
 name      = ["c0_sym_*", "c1_sym_*"]
 modes     = ["shift"]
-input_ns  = [0, 4.830]
-output_ns = [0, 4.170]
+input_ns  = [0.202, 4.623]
+output_ns = [0, 4.298]
 
 [[timing.port]]
 name      = ["c0_cfg_*", "c1_cfg_*"]
 modes     = ["shift"]
-input_ns  = [0, 4.330]
-output_ns = [0, 3.670]
+input_ns  = [0.137, 4.081]
+output_ns = [0, 3.863]
 
 [[timing.port]]
 name      = ["c0_scan_in*", "c0_scan_out*", "c1_scan_in*", "c1_scan_out*"]
 modes     = ["shift"]
-input_ns  = [0, 5.330]
-output_ns = [0, 4.670]
+input_ns  = [0.202, 5.081]
+output_ns = [0, 4.798]
 
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"
-
-[[crossing]]
 scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode passes the reset pins around their synchronizers, and the tester holds them steady through shift"
+reason = "the reset pins reach only the blocks' reset pins, and each block takes them through its own two-flop synchronizers, which the block's own sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_irc0.cfg_bresp", "u_irc0.cfg_rresp", "u_irc1.cfg_bresp", "u_irc1.cfg_rresp"]
+reason = "tied to OKAY inside each block, so the timing views give these outputs no clock"
 
 # ----------------------------------------------------------------------------
 # Scan

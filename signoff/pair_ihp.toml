@@ -48,91 +48,92 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
 
-# Derived from the block's budgets, moved by the planned insertion and ring
-# clock delay of 2.250 ns until the routed block gives the measured figure
+# The block's budgets moved by the register clock arrival behind the pair's
+# clock ports (the block's mean insertion and the ring's clock delay, as
+# constraints/irc_kit.sdc gives them by corner). Earliest input times take
+# the slow corner's arrival, latest input times the fast corner's and latest
+# output times the slow corner's, so that every corner's constraints meet them.
 [[timing.port]]
 name      = "pt_in_*"
 modes     = ["func"]
-input_ns  = [0, 4.854]
+input_ns  = [1.473, 3.291]
 
 [[timing.port]]
 name      = "pt_out_*"
 modes     = ["func"]
-output_ns = [0, 0.354]
+output_ns = [0, 1.131]
 
 [[timing.port]]
 name      = ["c0_br0_*", "c0_br1_*", "c1_br0_*", "c1_br1_*"]
 modes     = ["func"]
-input_ns  = [0, 5.115]
-output_ns = [0, 0.615]
+input_ns  = [1.473, 3.552]
+output_ns = [0, 1.392]
 
 [[timing.port]]
 name      = ["c0_sym_*", "c1_sym_*"]
 modes     = ["func"]
-input_ns  = [0, 4.594]
-output_ns = [0, 0.094]
+input_ns  = [1.473, 3.031]
+output_ns = [0, 0.871]
 
 [[timing.port]]
 name      = ["c0_cfg_*", "c1_cfg_*"]
 modes     = ["func"]
-input_ns  = [0, 6.417]
-output_ns = [0, 1.917]
+input_ns  = [0.993, 4.614]
+output_ns = [0, 3.174]
 
 [[timing.port]]
 name      = ["c0_scan_in*", "c0_scan_out*", "c1_scan_in*", "c1_scan_out*"]
 modes     = ["func"]
-input_ns  = [0, 4.854]
-output_ns = [0, 0.354]
+input_ns  = [1.473, 3.291]
+output_ns = [0, 1.131]
 
 [[timing.port]]
 name      = "pt_in_*"
 modes     = ["shift"]
-input_ns  = [0, 22.250]
+input_ns  = [1.473, 20.687]
 
 [[timing.port]]
 name      = "pt_out_*"
 modes     = ["shift"]
-output_ns = [0, 17.750]
+output_ns = [0, 18.527]
 
 [[timing.port]]
 name      = ["c0_br0_*", "c0_br1_*", "c1_br0_*", "c1_br1_*"]
 modes     = ["shift"]
-input_ns  = [0, 24.250]
-output_ns = [0, 19.750]
+input_ns  = [1.473, 22.687]
+output_ns = [0, 20.527]
 
 [[timing.port]]
 name      = ["c0_sym_*", "c1_sym_*"]
 modes     = ["shift"]
-input_ns  = [0, 20.250]
-output_ns = [0, 15.750]
+input_ns  = [1.473, 18.687]
+output_ns = [0, 16.527]
 
 [[timing.port]]
 name      = ["c0_cfg_*", "c1_cfg_*"]
 modes     = ["shift"]
-input_ns  = [0, 18.250]
-output_ns = [0, 13.750]
+input_ns  = [0.993, 16.447]
+output_ns = [0, 15.007]
 
 [[timing.port]]
 name      = ["c0_scan_in*", "c0_scan_out*", "c1_scan_in*", "c1_scan_out*"]
 modes     = ["shift"]
-input_ns  = [0, 22.250]
-output_ns = [0, 17.750]
+input_ns  = [1.473, 20.447]
+output_ns = [0, 18.527]
 
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["func"]
-reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"
-
-[[crossing]]
 scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode passes the reset pins around their synchronizers, and the tester holds them steady through shift"
+reason = "the reset pins reach only the blocks' reset pins, and each block takes them through its own two-flop synchronizers, which the block's own sign-off checks"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_irc0.cfg_bresp", "u_irc0.cfg_rresp", "u_irc1.cfg_bresp", "u_irc1.cfg_rresp"]
+reason = "tied to OKAY inside each block, so the timing views give these outputs no clock"
 
 # ----------------------------------------------------------------------------
 # Scan
