@@ -20,6 +20,7 @@ ASPECT_TOLERANCE = 0.01
 UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 1.0
 BAND_LIMIT = 80.0
+EDGE = 1e-6
 BAND_SPREAD = 1.25
 CHAINS = 8
 REGISTER_CHAIN = 7
@@ -303,7 +304,8 @@ def main():
     margin = float(settings.get("pass_margin", ["0"])[0])
     keep_y0, keep_y1 = min(offsets) - margin, max(offsets) + margin
     for layer, strap_width, sx0, sy0, sx1, sy1 in design["specials"]:
-        if layer == kit["pass_layer"] and sy1 + strap_width / 2 > keep_y0 and sy0 - strap_width / 2 < keep_y1 \
+        # A strap whose edge lies on the keep-out's edge is outside it.
+        if layer == kit["pass_layer"] and sy1 + strap_width / 2 > keep_y0 + EDGE and sy0 - strap_width / 2 < keep_y1 - EDGE \
                 and sx1 - sx0 > 2 * strap_width:
             miss("%s strap at y %.3f inside the pass-through keep-out, %.3f to %.3f" % (layer, sy0, keep_y0, keep_y1))
             break
