@@ -25,7 +25,9 @@ include tools/tools.mk
 
 help:
 	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
-	@echo "         pnr-asap7 pnr-ihp signoff-CONFIG signoff ci"
+	@echo "         pnr-asap7 pnr-ihp pnr-pair-asap7 pnr-pair-ihp clocks flat-asap7 flat-ihp"
+	@echo "         scan xcheck signoff-CONFIG signoff ci"
+	@echo "views:   make pnr-handoff KIT=asap7|ihp writes build/handoff/KIT"
 	@echo "configs: $(CONFIGS)"
 
 # ----------------------------------------------------------------------------
@@ -163,7 +165,7 @@ $(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_i
 # checks, and every level's sign-off, blocks first. Each failure is the next
 # work, so the rest still runs.
 signoff:
-	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-views pnr-image"
+	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-views pnr-handoff pnr-image"
 	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds pnr-arrival pnr-image"
 	$(MAKE) -k scan xcheck clocks flat-asap7 flat-ihp $(addprefix signoff-,$(CONFIGS))
 

@@ -80,6 +80,21 @@ $(PNR_DIR)/$(TOP).lef: $(PNR_DIR)/$(TOP)_slow.lib
 .PHONY: pnr-views pnr-arrival
 pnr-views: $(PNR_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib)
 
+# The views handed to chip integration, in one folder
+HANDOFF_DIR = build/handoff/$(KIT)
+
+.PHONY: pnr-handoff
+pnr-handoff: pnr-views $(PNR_DIR)/final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(PNR_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(TOP)_$(corner).lib $(PNR_DIR)/$(TOP)_$(corner).spef) $(HANDOFF_DIR)/
+	for mode in func shift; do \
+	    $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$$mode $(PNR_RUN) flow/irc/handoff.tcl \
+	        > $(PNR_DIR)/logs/9_handoff_$$mode.log 2>&1 || { tail -20 $(PNR_DIR)/logs/9_handoff_$$mode.log; exit 1; }; \
+	done
+	@ls $(HANDOFF_DIR)
+
 # The pair's clock arrival at the blocks, from which its port budgets follow
 define arrival_rule
 $(PNR_DIR)/arrival_$(1).figures.tcl: $(PNR_DIR)/8_eco.odb flow/pair/arrival.tcl $(FLOW_COMMON)
