@@ -85,9 +85,11 @@ severity, its fix and the test or run that covers it.
      - Pair port budgets counted from the pair's clock port include each
        instance's insertion delay, and hold misses at the fast corner.
      - high
-     - Budgets locked at the block, and the pair's derived with the
-       measured insertion delay.
-     - Sign-off timing of both pair levels and the flat comparison.
+     - Budgets locked at the block, and the pair's derived at each corner
+       with the block's measured mean insertion and the ring's measured
+       clock delay, earliest and latest times alike.
+     - Sign-off timing of both pair levels at every corner, and the flat
+       comparison of two abutted instances (run 20).
    * - 12
      - About 6,000 IHP scan flops take 68% of what 58% of 800 x 1,200 um
        allows.
@@ -143,3 +145,13 @@ severity, its fix and the test or run that covers it.
      - Absorbed rows, configuration and publication are defined by symbol
        number, and the symbol pipeline never stalls inside.
      - Bench runs with gaps in the input and back-pressure, bit-exact.
+   * - 20
+     - A block 87.858 um wide, a whole number of sites only, abutted to its
+       neighbour puts every pin of the second instance 18 nm off the M5
+       tracks of the row, and the router reaches none of them.
+     - high
+     - The block's width is a whole number of 0.432 um steps on ASAP7 (eight
+       sites, nine M5 tracks), and the pair's ring a whole number of pin
+       tracks.
+     - Pair layouts routed with no violation, and the pair sign-off's
+       routing check (runs 18 to 20).

@@ -20,6 +20,12 @@ path from one instance's pass-through register to the next one's takes one
 period across the edge. The input and output budgets of the pass-through are
 50% of the period each, which abutment meets by construction.
 
+The block's width is a whole number of 0.432 um steps on ASAP7 (eight sites
+and nine M5 tracks) and of 0.48 um sites on IHP, so that every instance's pins
+lie on the row's tracks when the first instance does. The pair level places
+two instances this way, with the ring of port buffers and supply straps that
+the floorplan section describes, and its own sign-off judges it.
+
 Every port other than the pass-through belongs to one instance. The branch
 inputs enter from the south, and the symbol output, the register port, the
 clocks, the resets and the test controls from the north.
@@ -161,3 +167,34 @@ The check was seen to fail on bad inputs: with the fast corner's view read as
 the slow one, with one point's views slack moved by 0.160 ns against a limit
 of 0.156 ns, with a point left out of one report, and with a report that was
 missing or cut off in mid-line.
+
+7. Hand-off views
+=================
+
+``make pnr-handoff KIT=asap7`` (or ``ihp``) writes each product's views of
+the routed block into ``build/handoff/KIT``. They are listed in the following
+table.
+
+.. table:: Hand-off views of the block
+
+   ===================================  ==============================================================
+   File                                 Content
+   ===================================  ==============================================================
+   ``loches_irc.gds``                   Layout, one top cell, pins on the kit's pin layers
+   ``loches_irc.lef``                   Abstract, every layer in use closed but the supply pin layer
+   ``loches_irc.v``                     Routed netlist with scan chains, clock tree and fill
+   ``loches_irc_CORNER.lib``            Timing view at the slow, typical and fast corner
+   ``loches_irc_CORNER.spef``           Parasitics of the same corner
+   ``loches_irc_func.sdc``,             Sign-off constraints of each mode as read on the routed block
+   ``loches_irc_shift.sdc``
+   ===================================  ==============================================================
+
+Each timing view is written in a session that loads its corner alone, from
+the views' own constraints. These leave out the port drivers, whose delay
+would count into every arc from an input, hold ``scan_mode`` at 0 and leave
+``scan_en`` free, so that a view carries the functional and the shift arcs.
+Every arc from the clock pins includes the block's insertion delay. The
+views agree with flat timing of two abutted instances within 1.3 ps on ASAP7
+and 0.003 ns on IHP (section 6). The reset pins' bound of one core period,
+which ignores clock latency, cannot be carried by a view, and an array's
+reset wiring is to be timed flat.

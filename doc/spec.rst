@@ -401,6 +401,30 @@ north in the order of the data, with band heights that follow each band's
 synthesized cell area. The pass-through crosses the QR array's band at mid-height
 on M6 (ASAP7) or Metal5 (IHP), and its register sits at mid-width.
 
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at the commit that declares this section. Each block's
+outline is fixed from the placed cells and taps of the freeze candidate at 58%
+utilization and 1.5 times as high as wide, with the width a whole number of
+the pin tracks' grid. The placed areas and outlines are given in the following
+table.
+
+.. table:: Outline at RTL freeze
+
+   ==========  ==============  ============================  ============================
+   Product     Placed area     Die                           Core
+   ==========  ==============  ============================  ============================
+   ASAP7       6,671.2 um2     89.424 x 134.190 um,          87.264 x 132.030 um,
+                               11,999.8 um2                  11,521.5 um2
+   IHP SG13G2  896,442 um2     1,027.680 x 1,542.240 um,     1,012.320 x 1,527.120 um,
+                               1,584,929 um2                 1,545,934 um2
+   ==========  ==============  ============================  ============================
+
+The die area is a goal of each block's sign-off. A later change of the RTL
+needs a reason from a report, a review or a failing test, and is recorded with
+that reason.
+
 9. Unit sections
 ================
 

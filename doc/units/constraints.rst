@@ -170,61 +170,83 @@ controls in each file.
    irc_func.sdc    sign-off, func      0          0            functional periods
    irc_shift.sdc   sign-off, shift     1          1            shift period
    irc_flow.sdc    placement, routing  timed      not timed    functional periods
+   irc_views.sdc   timing views        timed      0            functional periods, no port drivers
    ==============  ==================  =========  ===========  =============================================
 
 In the flow's file ``scan_en`` is an input on ``clk`` with half the period
 outside, so that its buffer tree to the scan multiplexers and clock gates is
 built and timed. ``scan_mode`` starts no timed path there, because it changes
 only between test sessions and each of its values is timed as a mode of its
-own. The pair's files follow the same arrangement.
+own. The views' file keeps the shift arcs beside the functional ones and
+takes the resets through their synchronizers, since the bypass would give
+them arcs to the handshake outputs. The pair's files follow the same
+arrangement.
 
 6. Pair level
 =============
 
 The pair holds two abutted instances in a ring of port buffers and has no
 registers of its own. Its port budgets therefore count from its clock ports.
-An instance's registers see the clock later than the pair's clock port by the
-ring's clock delay and the block's insertion delay, and the pair's budgets
-are the block's, moved by that sum. The latest input arrival grows by it, and
-the latest output requirement shrinks by it. The minimum delays stay 0,
-because the fast corner's insertion delay is shorter than the slow one's, and
-the ring leaves room for the input hold buffers that make up the difference.
+An instance's registers see each clock later than the pair's clock port by
+the ring's clock delay and the block's mean insertion delay, and the pair's
+budgets are the block's, moved by that sum. The latest input arrival and the
+earliest input arrival grow by it, and the latest and earliest output
+requirements shrink by it, so that every interface keeps the block's budget
+at the block's registers. Input hold then keeps the delay of the ring's input
+buffer as margin.
 
-Until the block is routed, the sum is the planned figure of the following
-table. The measured insertion delay of the routed block replaces the planned
-one through the variables of section 8, and the pair's own budgets in its
-sign-off configuration then follow.
+The block's mean insertion delay is measured from its clock pins in the
+sessions that write its timing views, and the ring's clock delay on the
+routed pair, one corner a session. Both depend on the corner, and sign-off
+reads each corner in a session of its own, so the pair's constraints take the
+figures of the session's corner. The figures are given in the following
+table, in ps on ASAP7 and ns on IHP.
 
-.. table:: Planned clock delays of the pair
+.. table:: Register clock arrival behind the pair's clock ports
 
-   ==================================  ==========  ==========
-   Delay                               ASAP7       IHP SG13G2
-   ==================================  ==========  ==========
-   Block insertion delay, planned      300 ps      2.000 ns
-   Ring clock delay, planned           30 ps       0.250 ns
-   Sum                                 330 ps      2.250 ns
-   Specification's insertion limit     350 ps      2.700 ns
-   ==================================  ==========  ==========
+   =======  =============  ==========  =============  ==========  ===========
+   Product  Clock          Corner      Block mean     Ring        Sum
+                                       insertion
+   =======  =============  ==========  =============  ==========  ===========
+   ASAP7    ``clk``        slow        136.7          65.3        202.0
+   ASAP7    ``clk``        typical     103.2          47.9        151.1
+   ASAP7    ``clk``        fast        84.7           38.5        123.2
+   ASAP7    ``reg_clk``    slow        69.0           67.8        136.8
+   ASAP7    ``reg_clk``    typical     52.2           49.0        101.2
+   ASAP7    ``reg_clk``    fast        42.9           38.6        81.5
+   IHP      ``clk``        slow        1.183          0.290       1.473
+   IHP      ``clk``        typical     0.784          0.180       0.964
+   IHP      ``clk``        fast        0.557          0.130       0.687
+   IHP      ``reg_clk``    slow        0.713          0.280       0.993
+   IHP      ``reg_clk``    typical     0.460          0.180       0.640
+   IHP      ``reg_clk``    fast        0.317          0.130       0.447
+   =======  =============  ==========  =============  ==========  ===========
 
-The resulting functional budgets of the pair are given in the following
-table. Names with ``c*_`` stand for the ports of both instances.
+The flow loads the slow and fast corners in one session. There the latest
+times and input hold take the slow corner's arrival and output hold the fast
+corner's. The flow also takes a planned ring delay (75 ps slow and 45 ps fast
+on ASAP7, 0.30 ns and 0.14 ns on IHP) in place of the measured one, because a
+layout built against its own measurement gave a different clock tree in each
+rebuild.
 
-.. table:: Functional port budgets of the pair, planned
+The pair's sign-off configuration holds these constraints to the budgets
+that hold at every corner. Its earliest input times are at most the slow
+corner's, its latest input times at least the fast corner's and its latest
+output times at least the slow corner's. The functional budgets are given in
+the following table, in ns, where ``c*_`` stands for the ports of both
+instances.
 
-   ============================  ===========  ==============  ===============  ==============  ===============
-   Ports                         Clock        ASAP7 input     ASAP7 output     IHP input       IHP output
-   ============================  ===========  ==============  ===============  ==============  ===============
-   ``pt_in_*``, ``pt_out_*``     ``clk``      830 ps          170 ps           4.854 ns        0.354 ns
-   ``c*_br0_*``, ``c*_br1_*``    ``clk``      880 ps          220 ps           5.115 ns        0.615 ns
-   ``c*_sym_*``                  ``clk``      780 ps          120 ps           4.594 ns        0.094 ns
-   ``c*_cfg_*``                  ``reg_clk``  1,130 ps        470 ps           6.417 ns        1.917 ns
-   ``c*_scan_*``, chains 0 to 6  ``clk``      830 ps          170 ps           4.854 ns        0.354 ns
-   ============================  ===========  ==============  ===============  ==============  ===============
+.. table:: Functional port budgets of the pair, every corner
 
-The symbol output of the IHP pair keeps 94 ps outside at the planned figures.
-The chip's registers on that interface are balanced to the instances'
-registers, so this is the time that remains after the clock has travelled
-2.25 ns into the pair.
+   ============================  ===========  ================  ===========  ================  ===========
+   Ports                         Clock        ASAP7 input       ASAP7        IHP input         IHP
+                                              (min, max)        output max   (min, max)        output max
+   ============================  ===========  ================  ===========  ================  ===========
+   ``pt_in_*``, ``pt_out_*``     ``clk``      0.202, 0.623      0.298        1.473, 3.291      1.131
+   ``c*_br0_*``, ``c*_br1_*``    ``clk``      0.202, 0.673      0.348        1.473, 3.552      1.392
+   ``c*_sym_*``                  ``clk``      0.202, 0.573      0.248        1.473, 3.031      0.871
+   ``c*_cfg_*``                  ``reg_clk``  0.137, 0.881      0.663        0.993, 4.614      3.174
+   ============================  ===========  ================  ===========  ================  ===========
 
 7. Exceptions
 =============
@@ -245,6 +267,8 @@ inside one clock is a multicycle path.
    ``set_max_delay -ignore_clock_latency`` from the resets  all                Asynchronous pins into synchronizers, bounded by one core period
    ``set_false_path -hold`` from the resets                 all                A synchronizer takes either value at any edge
    ``set_false_path -from scan_mode``                       flow               A static test select, whose values are timed as sign-off modes
+   ``set_case_analysis 0`` on ``scan_mode``                 views              The views take the resets through their synchronizers
+   ``set_case_analysis 0`` on the blocks' response pins     pair, all          Tied to OKAY in each block, with no arc in the timing views
    =======================================================  =================  ================================================================
 
 The uncertainty between the clocks (section 2.2) adds margin and removes no
@@ -261,7 +285,7 @@ mode and reads the shared parts listed in the following table.
    ====================  ================================================================
    File                  Contents
    ====================  ================================================================
-   irc_kit.sdc           Kit values, caller settings and the share of a period
+   irc_kit.sdc           Kit values, clock arrivals, corner role and the share of a period
    irc_clocks.sdc        Clocks, uncertainty, skew between the clocks, derates
    irc_environment.sdc   Drivers and loads
    irc_ports.sdc         Port budgets by interface, for the block and the pair
@@ -269,22 +293,14 @@ mode and reads the shared parts listed in the following table.
    irc_func.sdc          Block, functional mode
    irc_shift.sdc         Block, shift mode
    irc_flow.sdc          Block, placement and routing
+   irc_views.sdc         Block, timing views
    pair_func.sdc         Pair, functional mode
    pair_shift.sdc        Pair, shift mode
    pair_flow.sdc         Pair, placement and routing
    ====================  ================================================================
 
-The caller selects the kit and the optional settings by a Tcl variable or by
-the environment variable of the same name in capitals. The variables are
-listed in the following table.
-
-.. table:: Variables read by the constraints
-
-   ==========================================  ==========================================================
-   Variable                                    Meaning
-   ==========================================  ==========================================================
-   ``irc_kit``, ``IRC_KIT``                    ``asap7`` or ``ihp``, required
-   ``irc_views``, ``IRC_VIEWS``                1 to leave out the drivers, for the hand-off views
-   ``irc_insertion``, ``IRC_INSERTION``        Measured insertion delay of the block, in the kit's unit
-   ``irc_ring_delay``, ``IRC_RING_DELAY``      Measured clock delay of the pair's ring, in the kit's unit
-   ==========================================  ==========================================================
+The caller selects the kit by the Tcl variable ``irc_kit`` or the environment
+variable ``IRC_KIT`` (``asap7`` or ``ihp``). Sign-off names each session's
+corner role in ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``), from
+which the pair's files take their arrivals. Without it the pair's files take
+the flow's values of section 6.

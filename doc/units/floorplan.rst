@@ -316,11 +316,58 @@ layout folder. The GDS merges the final DEF with the kit's cell layouts in
 KLayout, with the kit's layer map, and holds one top cell. The pictures in
 ``runs/img`` are drawn from the final DEF without the supply nets.
 
-8. Checks
+8. Pair level
+=============
+
+The pair places ``u_irc0`` and ``u_irc1`` side by side in their own
+orientation, with ``u_irc0``'s east edge on ``u_irc1``'s west edge, inside a
+ring that holds only rows of port buffers and the pair's supply straps. The
+ring's widths are given in the following table. Each is a whole number of the
+pin layers' tracks, so that both instances' pins stay on the pair's tracks.
+
+.. table:: Ring of the pair
+
+   ==========  ==================  ==================  ==========================
+   Kit         West and east       North and south     Die (um)
+   ==========  ==================  ==================  ==========================
+   ASAP7       5.184 um (12 steps) 5.376 um (84 M6)    189.216 x 144.942
+   IHP SG13G2  23.040 um (48 sites) 22.680 um (54 M5)  2,101.440 x 1,587.600
+   ==========  ==================  ==================  ==========================
+
+The pass-through pins of ``u_irc0`` touch those of ``u_irc1`` on the shared
+edge, so these 97 nets take no route. Each gets one straight piece of the
+pins' layer that lies within the two pin shapes and adds no metal outside
+them, so that extraction and the connection checks see the pins joined. Rows
+are cut around both blocks with a halo of one step and two rows (ASAP7) or
+four sites and one row (IHP).
+
+Every pair port that reaches one block pin stands on the die edge straight
+out from that pin, on the same layer and at the same offset along the edge,
+so that ``pt_in_*`` and ``pt_out_*`` keep the blocks' single list of offsets.
+The shared clocks, resets and test controls stand at the north middle over
+the shared edge, ``clk`` on the middle track, so that both blocks' clock pins
+lie equally far from it. Each switching port meets a buffer in the ring.
+
+The pair's grid has followpin rails in the ring's rows. On ASAP7 the rows reach
+the block's own strap stack (M5 and M7 across the ring, M6 and M8 pairs
+along the north and south strips, M6 across the side strips outside the
+pass-through's pin band), and M9 straps, the pair's supply pins, run over the
+whole die and land cuts on the blocks' M8 straps, which meet across the shared
+edge. On IHP TopMetal1 continues the blocks' straps into the north and south
+strips, with a pair in each side strip and one over the shared edge, which
+feeds the clock roots at the north middle. TopMetal2 straps, the pair's supply
+pins, cross both blocks and land cuts on their TopMetal1 straps.
+
+The clock tree of the pair has the two blocks' clock pins as its only sinks.
+Its delay from the pair's clock pin to the blocks' pins, measured at every
+corner on the routed pair, enters the pair's port budgets (constraints
+section 6).
+
+9. Checks
 =========
 
 A script holds the placed design to the targets above after every placement:
-outline aspect, floorplan density and placed utilization, each band's
+the frozen outline and the placed utilization, each band's
 utilization, the M6 (Metal5) keep-out over the pass-through's pin band, supply
 pins, pin edges, layers and pass-through offsets, the 8 chains (clock of every
 flop, last flop, every scan flop on exactly one chain) and the fanout of
