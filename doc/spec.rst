@@ -81,10 +81,10 @@ The synthesized cell counts are given in the following table.
    ==========  ============  ============  ============  ========
 
 Placement adds scan, repair and clock cells, so the ASAP7 block with two
-engines places at 45,509 cells. The IHP block stays about twice its plan with
-one engine, because the kit has no adder cells and the 24-bit CORDIC adders
-and the solver's multiplier map to many small gates. It places at 60,332
-cells. Its synthesized netlist of 50,965 cells lies within sign-off's bar of
+engines places at 45,266 cells in its frozen outline. The IHP block stays
+about twice its plan with one engine, because the kit has no adder cells and
+the 24-bit CORDIC adders and the solver's multiplier map to many small gates.
+It places at 59,773 cells. Its synthesized netlist of 50,965 cells lies within sign-off's bar of
 1.5 times the locked size of 60,000.
 
 3. Data flow
