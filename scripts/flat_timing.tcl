@@ -80,7 +80,6 @@ if {$section eq "" || [llength $unannotated]} {
 # ----------------------------------------------------------------------------
 
 set ::irc_kit      $kit_name
-set ::irc_views    0
 set ::SIGNOFF_ROLE $corner
 
 # The pair's budgets count from its clock ports. With the tree flag set, the
