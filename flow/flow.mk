@@ -41,6 +41,10 @@ $(PNR_DIR)/$(1).odb: $(call stage_script,$(2)) $(3) $(FLOW_COMMON)
 endef
 
 ifeq ($(BLOCK),pair)
+# A pair without its block's views and layout builds them first.
+$(PAIR_VIEWS) $(BLOCK_VIEWS)/final.gds &:
+	$(MAKE) pnr-route pnr-views pnr-gds KIT=$(KIT) BLOCK=irc
+
 $(eval $(call flow_stage,1_floorplan,floorplan,$(NETLIST) $(SDC) flow/$(BLOCK)/pins.tcl $(PAIR_VIEWS)))
 $(eval $(call flow_stage,3_pdn,pdn,$(PNR_DIR)/1_floorplan.odb))
 else
@@ -53,6 +57,9 @@ $(eval $(call flow_stage,5_cts,clock,$(PNR_DIR)/4_place.odb))
 $(eval $(call flow_stage,6_grt,route,$(PNR_DIR)/5_cts.odb))
 $(eval $(call flow_stage,7_final,finish,$(PNR_DIR)/6_grt.odb))
 $(eval $(call flow_stage,8_eco,eco,$(PNR_DIR)/7_final.odb))
+
+# The last stage also writes the final database, DEF, netlist and parasitics.
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/8_eco.odb ;
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-grt pnr-route pnr-check pnr-clean
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
