@@ -45,6 +45,15 @@ leave out fill, decap and tap cells.
    14   ASAP7   final, GDS           +23.2 ps     0            +8.1 ps      1         0           6,827.6 um2   45,505
    14   IHP     final, GDS           +0.246 ns    0            +0.079 ns    1         0           928,096 um2   60,332
    15   ASAP7   final, GDS           +24.8 ps     0            +8.1 ps      1         0           6,858.3 um2   45,509
+   16   ASAP7   final, GDS           +29.2 ps     0            +8.4 ps      not kept  0           6,818.3 um2   45,132
+   17   ASAP7   final, GDS           +30.3 ps     0            +8.1 ps      1         0           6,825.8 um2   45,266
+   17   IHP     final, GDS           +0.175 ns    0            +0.077 ns    1         0           923,994 um2   59,773
+   18   ASAP7   pair, global route   +80.1 ps     0            +56.0 ps     0         stopped     n/a           836
+   18   IHP     pair, final, GDS     +0.624 ns    0            +0.207 ns    1         0           n/a           730
+   19   ASAP7   pair, final, GDS     +68.9 ps     0            +53.0 ps     0         0           n/a           817
+   19   IHP     pair, final, GDS     +0.526 ns    0            +0.206 ns    not kept  0           n/a           855
+   20   ASAP7   pair, final, GDS     +37.9 ps     0            +62.9 ps     0         0           71.8 um2      895
+   20   IHP     pair, final, GDS     +0.092 ns    0            +0.290 ns    2         0           7,655 um2     720
    ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
@@ -58,6 +67,13 @@ in run 12, the figures after detailed routing were timed without wires, since
 the extraction did not reach the timer (record 09). From run 13 on (run 12 on
 IHP) they are timed on the extracted wires.
 
+Run 16 lays the ASAP7 block out on the width grid of record 11, and run 17
+both blocks at the outline fixed at RTL freeze (record 13). Runs 18 to 20 are
+the pair level, two instances of the block of their kit abutted in a ring,
+where the cells and cell area count the ring's own cells alone. Runs 18 and
+19 used the blocks of run 16 (ASAP7) and run 14 (IHP), and run 20 those of run
+17.
+
 The runs that decided something have their own records:
 
 - record 01 (run 01): unit rules that matched no instance, and band N;
@@ -69,70 +85,70 @@ The runs that decided something have their own records:
 - record 07 (runs 09 to 11): IHP setup at sign-off;
 - record 08 (runs 12 to 15): the ASAP7 power grid;
 - record 09 (runs 12 to 14): IHP timing against sign-off, and the extraction;
-- record 10 (runs 09, 14 and 15): the whole sign-off runs.
+- record 10 (runs 09, 14 and 15): the whole sign-off runs;
+- record 11 (runs 16 and 18): pin access at the pair, abutted nets and the
+  ring's drop;
+- record 12 (runs 19 and 20): the timing views against flat timing;
+- record 13 (runs 16 and 17): the outline at RTL freeze;
+- record 14 (runs 17 and 20): the whole sign-off runs of every level.
 
 2. Final layouts
 ================
 
-Run 15 gives the ASAP7 layout and run 14 the IHP layout handed to sign-off.
-Their figures against the specification's targets are given in the following
-table, measured by the flow on its own extraction.
+Run 17 gives both blocks and run 20 both pairs handed to sign-off. Their
+figures against the specification's targets are given in the following table,
+measured by the flow on its own extraction and by the project's own checks.
 
 .. table:: Final layouts against the targets
 
-   ==============================  ==============  ==============  ==============  ================
-   Figure                          ASAP7 target    ASAP7 run 15    IHP target      IHP run 14
-   ==============================  ==============  ==============  ==============  ================
-   Die (um)                        aspect 1.5      87.9 x 131.8    aspect 1.5      997.9 x 1,496.9
-   Utilization, placed             58%             60.1%           58%             61.6%
-   Utilization, routed             n/a             62.2%           n/a             63.8%
-   Clock insertion, slow           350 ps          191 ps          2.7 ns          1.40 ns
-   Register arrival spread, slow   80 ps           40 ps           0.6 ns          0.28 ns
-   SLVT share of cells             28%             15.5%           n/a             n/a
-   Setup WNS, all paths            0 at 1 GHz      +24.8 ps        0 at 192 MHz    +0.246 ns
-   Hold WNS, both corners          0               +8.1 ps         0               +0.079 ns
-   Global-route overflow           0               1 edge          0               1 edge
-   Router violations               0               0               0               0
-   Antenna faults                  n/a             n/a             0               0
-   Static IR drop, VDD and VSS     2.0%            1.03%, 1.03%    1.4%            0.30%, 0.34%
-   ==============================  ==============  ==============  ==============  ================
+   ==============================  ==============  ================  ==============  ==================
+   Figure                          ASAP7 target    ASAP7 run 17, 20  IHP target      IHP run 17, 20
+   ==============================  ==============  ================  ==============  ==================
+   Block die (um)                  aspect 1.5      89.424 x 134.190  aspect 1.5      1,027.680 x
+                                                                                     1,542.240
+   Block utilization, placed       58%             58.0%             58%             58.1%
+   Block utilization, routed       n/a             59.7%             n/a             59.8%
+   Block insertion, slow (views)   350 ps          162.0 ps          2.7 ns          1.34 ns
+   Block arrival spread, slow      80 ps           46.2 ps           0.6 ns          0.27 ns
+   Insertion from the pair's pin   350 ps          227.3 ps          2.7 ns          1.63 ns
+   SLVT share of cells             28%             12.2%             n/a             n/a
+   Block setup WNS, slow           0 at 1 GHz      +30.3 ps          0 at 192 MHz    +0.175 ns
+   Block hold WNS, fast            0               +8.1 ps           0               +0.077 ns
+   Pair die (um)                   n/a             189.216 x         n/a             2,101.440 x
+                                                   144.942                           1,587.600
+   Pair setup WNS, slow            0               +37.9 ps          0               +0.092 ns
+   Pair hold WNS, fast             0               +62.9 ps          0               +0.290 ns
+   Global-route overflow           0               1 edge, 0         0               1 edge, 2 edges
+   Router violations               0               0, 0              0               0, 0
+   ==============================  ==============  ================  ==============  ==================
 
-The placed utilization counts the scan flops, repair buffers and taps, and the
-routed one adds the tree and the hold cells. The clock figures are on
-extracted wires, where the tree reads longer than in the runs before, which
-were timed without wires. Both layouts pass the floorplan check after placement. On each kit
-one gcell edge ends one track over its adjusted capacity at global route, and
-the detailed router finishes it with no violation. The IR drop is sign-off's,
-at the workload's power. The pictures are in ``runs/img``.
+The clock figures come from the sessions that write the block's timing views
+and measure the pair's arrival, one corner each, on extracted wires and from
+an ideal edge at the clock pin (``make clocks``). Both blocks pass the
+floorplan check after placement. The overflowing gcell edges end one track
+over their adjusted capacity at global route, and the detailed router finishes
+them with no violation. The pictures are in ``runs/img``.
 
 3. Sign-off
 ===========
 
-Sign-off's checks of slack, clocks and electrical limits were run on both
-final layouts, in the functional and shift modes at the slow, typical and fast
-corners, and its power and IR-drop checks on the same layouts. Every item
-passed on both kits, and each check is reported as failing only because its
-pending row no longer covers a failure. The figures are given in the following
-table.
+Each level's whole sign-off run on these layouts is excerpted in
+``runs/signoff`` and recorded in ``runs/signoff.csv``. Record 14 gives the
+runs and what they found. The figures are given in the following table.
 
-.. table:: Sign-off figures, ASAP7 run 15 and IHP run 14
+.. table:: Sign-off figures
 
-   ==============================  ==============  ==============
-   Figure                          ASAP7           IHP
-   ==============================  ==============  ==============
-   Setup slack                     +31.5 ps        +0.164 ns
-   Hold slack                      +8.2 ps         +0.058 ns
-   Clock latency, slow             169 ps          1.26 ns
-   Clock skew                      12 ps           0.15 ns
-   Port skew                       3.4 ps          0.074 ns
-   Clock slew                      24.6 ps         57.0 ps
-   Power, typical                  23.5 mW         86.7 mW
-   IR drop, VDD                    1.03%           0.30%
-   IR drop, VSS                    1.03%           0.34%
-   ==============================  ==============  ==============
+   ==============================  ============  ============  ============  ============
+   Figure                          ASAP7 block   ASAP7 pair    IHP block     IHP pair
+   ==============================  ============  ============  ============  ============
+   Verdict                         PASS          PASS          PASS          PASS
+   Setup slack                     +38.4 ps      +79.0 ps      +0.112 ns     +0.132 ns
+   Hold slack                      +8.0 ps       +24.7 ps      +0.081 ns     +0.153 ns
+   Clock latency, slow             162 ps        n/a           1.27 ns       n/a
+   Clock skew                      20 ps         n/a           0.15 ns       n/a
+   Power, typical                  22.8 mW       45.8 mW       87.2 mW       175.1 mW
+   IR drop, worse rail             0.94%         0.77%         0.34%         0.20%
+   ==============================  ============  ============  ============  ============
 
-The flow read ASAP7's setup 6.7 ps worse than sign-off, and IHP's setup
-0.082 ns and hold 0.021 ns better (record 09). The whole sign-off run of each
-layout then passed every item of every check, DRC and LVS included, and its
-figures are recorded in ``runs/signoff.csv``. Record 10 gives the first whole
-runs, on the layouts of run 09, and what they changed.
+The pair's timing runs through the block's views and covers the paths across
+its boundary, and its power counts each block with the power of its own run.
