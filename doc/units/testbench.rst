@@ -337,13 +337,66 @@ listed in the following table.
        full-scale input at k = 3 and k = 10, gives no engine output above
        523,784 and no saturation.
 
+4.2 Surviving mutants
+---------------------
+
+The mutant check of the pair configurations runs the pair run alone, so
+mutants inside an instance can survive it that the block runs catch. The
+mutants that survived there are given in the following table with the answer
+to each, together with one that survived the block check of the IHP product
+once, when its equivalence proof did not finish in time. Each was put into a
+copy of the RTL and run through the ten block runs with two rotation engines
+and with one, with the same outcome in both.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Answer
+   * - ``irc_axil_regs``, bit 7 of the read address register held at 0
+     - Caught by workload, resets, random and regs. Address 0x80 then reads
+       the ID value instead of 0.
+   * - ``irc_regressor``, bit 0 of ``spacing`` held at 1 while the count
+       rests at 0
+     - Not answered. After the issue logic has been idle, a complete symbol
+       can enter the combiner one cycle late, depending on the parity of the
+       idle time. The symbols, their order and the rate of one symbol every
+       8 cycles are unchanged. The specification gives no latency from the
+       branch inputs to ``sym_tvalid``, so no check written from it can see
+       the change, although it breaks the issue rule of the stream units
+       (section 9.1.4). In the workload run every symbol comes one cycle
+       later than on the RTL, with the same data.
+   * - ``irc_cordic_round``, bit 19 of a saturation value inverted
+     - Equivalent. No engine output leaves 20 bits (section 4.1), so neither
+       saturation arm is reached.
+   * - ``irc_core_ctrl``, reset value of ``tracking`` inverted
+     - Caught by workload, regs and random. STATUS then shows tracking after
+       a reset.
+   * - ``irc_deskew``, expiry of a held branch 0 marker never taken
+     - Caught by skew. With branch 1 nine samples late the branches align
+       and symbols come out.
+   * - ``irc_weight_solver``, floor flag of a row loaded in every cycle
+     - Caught by fullscale and branchloss. Each row then takes the floor flag
+       of the row solved after it, so a weight is set to 0 where it should
+       not be, or kept where it should be 0.
+   * - ``irc_weight_solver``, ``busy`` held at 1 in the decode of the setup
+       cycle
+     - Equivalent. The idle solver then loads the divider, the setup floor
+       flag and the accumulator, and the first cycle of the next solve loads
+       them again before any of them is read. The weight writes, the
+       multiplier operands and the status pulses are enabled only while the
+       solver is busy.
+
 5 Open items
 ============
 
 The runs check the block at its ports only. Gate-level runs, coverage and
 mutants are run by the sign-off command on the same runs. No run compares a
 pilot write made during a stream with the model, since the symbol at which it
-first acts depends on the cycle of the write.
+first acts depends on the cycle of the write. One mutant of the symbol issue
+survives every run, because the specification leaves the latency of the
+symbol output free (section 4.2).
 
 6 Four-state check after reset
 ==============================
