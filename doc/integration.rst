@@ -152,16 +152,16 @@ worst slack of the flat analysis.
 
 .. table:: Flat against views timing of the pair, run 20
 
-   =======  ========  =================  ==================  ==================
-   Product  Corner    Largest difference Worst flat setup    Worst flat hold
-   =======  ========  =================  ==================  ==================
-   ASAP7    slow      1.3 ps             +81.6 ps            +65.6 ps
-   ASAP7    typical   0.9 ps             +184.6 ps           +37.3 ps
-   ASAP7    fast      0.6 ps             +242.0 ps           +25.0 ps
-   IHP      slow      0.003 ns           +0.142 ns           +0.461 ns
-   IHP      typical   0.003 ns           +0.881 ns           +0.251 ns
-   IHP      fast      0.003 ns           +1.316 ns           +0.151 ns
-   =======  ========  =================  ==================  ==================
+   =======  ========  ===================  ==================  ==================
+   Product  Corner    Largest difference   Worst flat setup    Worst flat hold
+   =======  ========  ===================  ==================  ==================
+   ASAP7    slow      1.3 ps               +81.6 ps            +65.6 ps
+   ASAP7    typical   0.9 ps               +184.6 ps           +37.3 ps
+   ASAP7    fast      0.6 ps               +242.0 ps           +25.0 ps
+   IHP      slow      0.003 ns             +0.142 ns           +0.461 ns
+   IHP      typical   0.003 ns             +0.881 ns           +0.251 ns
+   IHP      fast      0.003 ns             +1.316 ns           +0.151 ns
+   =======  ========  ===================  ==================  ==================
 
 The check was seen to fail on bad inputs: with the fast corner's view read as
 the slow one, with one point's views slack moved by 0.160 ns against a limit

@@ -48,7 +48,17 @@ abstract is given to the reader with its full path. The second run passed
 DRC and LVS, and the excerpt of the first is kept in
 ``runs/signoff/pair_asap7_first.txt``.
 
-3. Figures
+3. Mutants
+==========
+
+The pair's mutant check runs the pair's one testbench run, and six mutants of
+the block survived it, above the bar. The IHP block's check let one survive
+while the machine was loaded, which it had proved equivalent when run alone.
+The testbench document (section 4.2) answers each: four are caught by the
+block runs, two are equivalent, and one, a symbol issued a cycle late after
+idle time, survives because the interface leaves the symbol latency free.
+
+4. Figures
 ==========
 
 The pair's figures are those of its boundary paths through the block's views

@@ -327,12 +327,12 @@ pin layers' tracks, so that both instances' pins stay on the pair's tracks.
 
 .. table:: Ring of the pair
 
-   ==========  ==================  ==================  ==========================
-   Kit         West and east       North and south     Die (um)
-   ==========  ==================  ==================  ==========================
-   ASAP7       5.184 um (12 steps) 5.376 um (84 M6)    189.216 x 144.942
-   IHP SG13G2  23.040 um (48 sites) 22.680 um (54 M5)  2,101.440 x 1,587.600
-   ==========  ==================  ==================  ==========================
+   ==========  =====================  ==================  ==========================
+   Kit         West and east          North and south     Die (um)
+   ==========  =====================  ==================  ==========================
+   ASAP7       5.184 um (12 steps)    5.376 um (84 M6)    189.216 x 144.942
+   IHP SG13G2  23.040 um (48 sites)   22.680 um (54 M5)   2,101.440 x 1,587.600
+   ==========  =====================  ==================  ==========================
 
 The pass-through pins of ``u_irc0`` touch those of ``u_irc1`` on the shared
 edge, so these 97 nets take no route. Each gets one straight piece of the
