@@ -58,7 +58,15 @@ The testbench document (section 4.2) answers each: four are caught by the
 block runs, two are equivalent, and one, a symbol issued a cycle late after
 idle time, survives because the interface leaves the symbol latency free.
 
-4. Figures
+4. Rebuild from a clean checkout
+================================
+
+``make signoff`` in a fresh clone with an empty build folder rebuilt both
+blocks and both pairs with the same cells, slacks and ring delays, passed the
+project's own checks, and ended all four whole runs in SIGNOFF PASS with their
+records compared (``runs/signoff/make_signoff.txt``).
+
+5. Figures
 ==========
 
 The pair's figures are those of its boundary paths through the block's views
