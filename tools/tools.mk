@@ -168,8 +168,11 @@ scan-$(1):
 	@grep -oE '^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+|^ *sg13g2_[a-z0-9_]+' $(2) | sort -u | \
 	    while read -r cell; do grep -q "module $$$$cell\b" $(SCAN_ROOT)/$(1)/models.v || echo "module $$$$cell; endmodule"; done \
 	    > $(SCAN_ROOT)/$(1)/physical.v
-	@$(SIM_TOOL) sim $(SCAN_ROOT)/$(1)/models.v $(SCAN_ROOT)/$(1)/physical.v $(2) tests/scan/irc_scan_tb.sv \
-	    --top irc_scan_tb -nospecify --seed 1 > $(SCAN_ROOT)/$(1)/run.log 2>&1; status=$$$$?; \
+	@flops=$$$$(grep -cE '^ *(SDFH[a-z0-9]*_ASAP7_75t_[A-Z]+|sg13g2_sdf[a-z0-9_]*) ' $(2)); \
+	    test $$$$flops -gt 0 || { echo "no scan flops in $(2)"; exit 1; }; \
+	    echo "scan flops in the netlist: $$$$flops"; \
+	    $(SIM_TOOL) sim $(SCAN_ROOT)/$(1)/models.v $(SCAN_ROOT)/$(1)/physical.v $(2) tests/scan/irc_scan_tb.sv \
+	    --top irc_scan_tb -nospecify --seed 1 +flops=$$$$flops > $(SCAN_ROOT)/$(1)/run.log 2>&1; status=$$$$?; \
 	    grep -E 'chain|SCAN' $(SCAN_ROOT)/$(1)/run.log; \
 	    test $$$$status -eq 0 && grep -q '^SCAN PASS' $(SCAN_ROOT)/$(1)/run.log
 endef
