@@ -67,7 +67,15 @@ module irc_scan_tb;
 
   initial begin
     int errors;
-    errors = 0;
+    int flops;
+    int counted;
+    errors  = 0;
+    counted = 0;
+
+    // Scan flops of the netlist, counted outside the simulation
+    if (!$value$plusargs("flops=%d", flops)) begin
+      $fatal(1, "SCAN FAIL: no +flops=N given");
+    end
 
     for (int shift = 0; shift < SHIFTS; shift++) begin
       scan_in = CHAINS'($urandom);
@@ -103,7 +111,14 @@ module irc_scan_tb;
         errors++;
       end else begin
         $display("chain %0d: %0d flops%s", chain, length, inverted ? ", inverted" : "");
+        counted += length;
       end
+    end
+
+    // A chain that passes a flop by would still follow its input
+    if (counted != flops) begin
+      $error("SCAN FAIL: the chains hold %0d flops, the netlist %0d", counted, flops);
+      errors++;
     end
 
     if (errors == 0) begin
