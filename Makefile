@@ -26,7 +26,7 @@ include tools/tools.mk
 help:
 	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
 	@echo "         pnr-asap7 pnr-ihp pnr-pair-asap7 pnr-pair-ihp clocks flat-asap7 flat-ihp"
-	@echo "         scan xcheck signoff-CONFIG signoff ci"
+	@echo "         scan xcheck budgets signoff-CONFIG signoff ci"
 	@echo "views:   make pnr-handoff KIT=asap7|ihp writes build/handoff/KIT"
 	@echo "configs: $(CONFIGS)"
 
@@ -122,6 +122,32 @@ $(addprefix clocks-,$(KITS)): clocks-%:
 clocks: clocks-asap7 clocks-ihp
 
 # ----------------------------------------------------------------------------
+# Pair budgets
+# ----------------------------------------------------------------------------
+
+# The constraints carry the blocks' mean clock arrival and the ring's clock
+# delay as typed tables, and the pair's sign-off configurations carry port
+# budgets derived from them. budgets-ports holds the configurations to the
+# tables, budgets-arrivals the tables to the routed layouts. budgets-write
+# rewrites both for one kit from its layouts.
+.PHONY: budgets budgets-ports budgets-arrivals budgets-write
+budgets-ports:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/pair_budgets.py --kit $$kit ports --toml signoff/pair_$$kit.toml || status=1; \
+	done; exit $$status
+
+budgets-arrivals:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/pair_budgets.py --kit $$kit arrivals --block build/pnr/irc_$$kit --pair build/pnr/pair_$$kit || status=1; \
+	done; exit $$status
+
+budgets: budgets-arrivals budgets-ports
+
+budgets-write:
+	python3 scripts/pair_budgets.py --kit $(KIT) --write arrivals --block build/pnr/irc_$(KIT) --pair build/pnr/pair_$(KIT)
+	python3 scripts/pair_budgets.py --kit $(KIT) --write ports --toml signoff/pair_$(KIT).toml
+
+# ----------------------------------------------------------------------------
 # Flat timing of the pair
 # ----------------------------------------------------------------------------
 
@@ -167,7 +193,7 @@ $(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_i
 signoff:
 	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-views pnr-handoff pnr-image"
 	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds pnr-arrival pnr-image"
-	$(MAKE) -k scan xcheck clocks flat-asap7 flat-ihp $(addprefix signoff-,$(CONFIGS))
+	$(MAKE) -k scan xcheck clocks budgets flat-asap7 flat-ihp $(addprefix signoff-,$(CONFIGS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -34,7 +34,8 @@ if {$::irc::kit eq "asap7"} {
     # Mean register clock arrival behind the block's clock pins, from the
     # routed block's timing views, and the ring's clock delay from the
     # pair's clock pins to the blocks' pins, as the routed pair measures it
-    # and as its layout plans it, by corner
+    # and as its layout plans it, by corner. scripts/pair_budgets.py writes
+    # the measured tables (make budgets-write) and checks them (make budgets).
     array set ::irc::block_arrival {
         clk,slow         136.7  clk,typical      103.2  clk,fast          84.7
         reg_clk,slow      69.0  reg_clk,typical   52.2  reg_clk,fast      42.9
