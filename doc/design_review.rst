@@ -94,8 +94,9 @@ severity, its fix and the test or run that covers it.
      - About 6,000 IHP scan flops take 68% of what 58% of 800 x 1,200 um
        allows.
      - medium
-     - The outline is set from the first synthesis and placement.
-     - First IHP placement's utilization.
+     - The outline is set at RTL freeze from the placed cell area at 58%.
+     - The floorplan check's placed utilization of the frozen outline (run
+       17).
    * - 13
      - The recursion is 13 cycles, not 14, and IHP's TopMetal1 straps cannot
        cross the shared edge.
@@ -154,4 +155,5 @@ severity, its fix and the test or run that covers it.
        sites, nine M5 tracks), and the pair's ring a whole number of pin
        tracks.
      - Pair layouts routed with no violation, and the pair sign-off's
-       routing check (runs 18 to 20).
+       routing check (runs 19 and 20, after the ASAP7 router of run 18
+       stopped at the block's pins).

@@ -255,7 +255,8 @@ Outputs and forward inputs (valid, data, address, strobe) are registered next
 to their pins. The ready inputs ``sym_tready``, ``cfg_bready`` and
 ``cfg_rready`` drive the enables of their output registers directly, so a
 transfer is taken in the cycle in which valid and ready are both high and never
-again. The pass-through is one register with only wiring to its pins.
+again. The pass-through is one register with no logic between it and its
+pins. The layout puts one buffer at each of its pins, as at every other port.
 
 2.2 Clocks
 ----------
@@ -440,10 +441,11 @@ write took place.
 
 ``pt_out_valid`` and ``pt_out_data`` are ``pt_in_valid`` and ``pt_in_data``
 delayed by exactly one ``clk`` cycle, in every cycle of the functional mode
-and in every state of the block, including either reset. The register has no reset, so ``pt_out_valid``
-is undefined until the first rising edge of ``clk``. The pass-through pins of
-the west and east edges lie at the same offsets, so that instances abut in a
-row. A pair of abutted instances has a latency of exactly two cycles.
+and in every state of the block, including either reset. The register has no
+reset, so ``pt_out_valid`` is undefined until the first rising edge of
+``clk``. The pass-through pins of the west and east edges lie at the same
+offsets, so that instances abut in a row. A pair of abutted instances has a
+latency of exactly two cycles.
 
 5. Branch inputs
 ================
@@ -636,15 +638,16 @@ clears them.
 7.4 Commands
 ------------
 
-A write to COMMAND with byte 0 enabled raises a strobe for each set bit for one
-``reg_clk`` cycle, starting at the edge that raises ``cfg_bvalid``. The core
-acts once on the first of its two ``clk`` cycles. Several bits may be set in one
-write, and each acts. Clear FLOOR_HIT acts at once. Restart, start tracking and
-return to acquisition are held pending and take effect at the next opening
-symbol, the symbol whose index modulo 32 is 0. An opening symbol that enters
-the combiner in the strobe's first core cycle or later takes the command. So a
-command takes effect at a symbol that does not depend on the write's cycle,
-provided the write completes while symbols with index 8 to 23 modulo 32 pass.
+A write to COMMAND with byte 0 enabled raises a strobe for each set bit for
+one ``reg_clk`` cycle, starting at the edge that raises ``cfg_bvalid``. The
+core acts once on the first of its two ``clk`` cycles. Several bits may be set
+in one write, and each acts. Clear FLOOR_HIT acts at once. Restart, start
+tracking and return to acquisition are held pending and take effect at the
+next opening symbol, the symbol whose index modulo 32 is 0. An opening symbol
+that enters the combiner in the strobe's first core cycle or later takes the
+command. So a command takes effect at a symbol that does not depend on the
+write's cycle, provided the write completes while symbols with index 8 to 23
+modulo 32 pass.
 
 At the opening symbol where a restart takes effect, that symbol's row uses
 R_init (delta on the diagonal, 0 elsewhere and in the reference column), the

@@ -69,9 +69,9 @@ and then gives no throughput over 2.
 The value was set from the first synthesis of the whole block at the slow
 corner, to come nearest each product's planned size. One value cannot serve
 both, so each product's design file sets it by the define ``IRC_ROTATORS``.
-The synthesized cell counts are given in the following table.
+The cell counts of that synthesis are given in the following table.
 
-.. table:: Synthesized cells by rotator count
+.. table:: Synthesized cells by rotator count, first synthesis
 
    ==========  ============  ============  ============  ========
    Product     Planned       1 rotator     2 rotators    Chosen
@@ -80,11 +80,13 @@ The synthesized cell counts are given in the following table.
    IHP         30,000        52,328        62,525        1
    ==========  ============  ============  ============  ========
 
-Placement adds scan, repair and clock cells, so the ASAP7 block with two
-engines places at 45,266 cells in its frozen outline. The IHP block stays
-about twice its plan with one engine, because the kit has no adder cells and
-the 24-bit CORDIC adders and the solver's multiplier map to many small gates.
-It places at 59,773 cells. Its synthesized netlist of 50,965 cells lies within sign-off's bar of
+The frozen RTL synthesizes to 41,716 cells on ASAP7 with two engines and
+51,167 on IHP with one. Placement adds scan, repair and clock cells, so the
+ASAP7 block places at 45,266 cells in its frozen outline. The IHP block stays
+about twice its plan, because the kit has no adder cells and the 24-bit
+CORDIC adders and the solver's multiplier map to many small gates. It places
+at 59,779 cells by sign-off's count. Sign-off's size check counts 49,493
+cells of the synthesized netlist, buffers and ties aside, against its bar of
 1.5 times the locked size of 60,000.
 
 3. Data flow

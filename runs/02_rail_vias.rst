@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. 02_rail_vias.rst
-.. Run 02, global-route overflow along the ASAP7 M5 straps
+.. Runs 02 and 03, global-route overflow along the ASAP7 M5 straps
 .. ==========================================================================
 
-==============================================
-Run 02: overflow along the ASAP7 M5 straps
-==============================================
+==================================================
+Runs 02 and 03: overflow along the ASAP7 M5 straps
+==================================================
 
 1. Result
 =========
@@ -55,8 +55,8 @@ following table, at global route.
    Cell area                6,742.6 um2        6,758.8 um2
    =======================  =================  =================
 
-Run 03 also split the handshake outputs' reset branch (record 03), which
-changes no strap or track.
+Run 03 also split the handshake outputs' reset branch (record *Runs 02, 03 and
+07: reset branch of the handshake outputs*), which changes no strap or track.
 
 4. Not checked
 ==============

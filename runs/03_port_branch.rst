@@ -1,11 +1,11 @@
 .. ==========================================================================
 .. 03_port_branch.rst
-.. Run 03, reset branch of the handshake outputs
+.. Runs 02, 03 and 07, reset branch of the handshake outputs
 .. ==========================================================================
 
-=============================================
-Run 03: reset branch of the handshake outputs
-=============================================
+=========================================================
+Runs 02, 03 and 07: reset branch of the handshake outputs
+=========================================================
 
 1. Cause
 ========

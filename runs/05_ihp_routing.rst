@@ -49,20 +49,21 @@ period, which ignores clock latency, then pays that arrival (0.82 ns of
 ``reg_clk``, 1.5 ns of ``clk``) on top of the outputs' budgets. The
 synthesized bypass multiplexer keeps the reset pin on a consensus term, so
 sign-off's functional mode, with ``scan_mode`` at 0, still times the path from
-``rst_n`` to ``br*_tready`` (record 07). On the flow's extraction the arrival
-fell to 0.73 ns and the ``cfg`` paths passed with +0.02 ns in run 07. The
-constraints, which this flow does not change, would lose the miss if the reset
-pins' input delays named their clock alone, since their value changes nothing
-while the bound holds.
+``rst_n`` to ``br*_tready`` (record *Runs 09 to 11: IHP setup at sign-off*).
+On the flow's extraction the arrival fell to 0.73 ns and the ``cfg`` paths
+passed with +0.02 ns in run 07. The constraints, which this flow does not
+change, would lose the miss if the reset pins' input delays named their clock
+alone, since their value changes nothing while the bound holds.
 
 4. Routing (run 07)
 ===================
 
 Run 07 routed IHP with no violation and no antenna fault (80 diodes from
 global route on). On extracted wires the setup slack between registers rose
-from +0.07 to +0.57 ns, while 81 inputs (``scan_in`` and ``pt_in``) missed hold
-by up to 46 ps at the fast corner, for the reason given in record 04. One round
-of delay cells (``sg13g2_dlygate4sd1_1``) left hold at +0.040 ns.
+from +0.07 to +0.57 ns, while 81 inputs (``scan_in`` and ``pt_in``) missed
+hold by up to 46 ps at the fast corner, for the reason given in record *Runs
+03, 04 and 08: hold after routing on ASAP7*. One round of delay cells
+(``sg13g2_dlygate4sd1_1``) left hold at +0.040 ns.
 
 The IHP figures at global route are given in the following table.
 

@@ -46,11 +46,12 @@ extraction.
    =============================  ============  ============  ============  ============
 
 The port buffers add a stage to every port path. On IHP this moved the reset
-bound of record 05 back under zero (``reg_rst_n`` to ``cfg_rvalid``, -0.18 ns),
-and it moved the routing enough that one gcell edge of band S3 ends one track
-over its adjusted capacity. The detailed router finished that area with no
-violation. The buffers also took the place of most hold cells, since each input
-path gained a buffer's delay.
+bound of record *Runs 05 to 07: IHP tracks, hot spots and routing* back under
+zero (``reg_rst_n`` to ``cfg_rvalid``, -0.18 ns), and it moved the routing
+enough that one gcell edge of band S3 ends one track over its adjusted
+capacity. The detailed router finished that area with no violation. The
+buffers also took the place of most hold cells, since each input path gained a
+buffer's delay.
 
 The sign-off checks of slack, clocks and electrical limits then passed on the
 ASAP7 layout of run 09:

@@ -36,11 +36,12 @@ flow's wire file gives the cuts a tenth of that, and the flow repairs timing on
 estimated wires. The flow's figures therefore read 0.61 ns better than sign-off
 between registers on IHP in run 09. On ASAP7 the two agree within 16 ps.
 
-The second miss is the reset bound of record 05. The synthesized bypass
-multiplexer keeps ``rst_n`` on a consensus term even with ``scan_mode`` at 0,
-so the path from ``rst_n`` to ``br0_tready`` and ``br1_tready`` exists in the
-functional mode too, and the pin's input delay carries the mean clock arrival
-(1.28 ns) into a one-period bound.
+The second miss is the reset bound of record *Runs 05 to 07: IHP tracks, hot
+spots and routing*. The synthesized bypass multiplexer keeps ``rst_n`` on a
+consensus term even with ``scan_mode`` at 0, so the path from ``rst_n`` to
+``br0_tready`` and ``br1_tready`` exists in the functional mode too, and the
+pin's input delay carries the mean clock arrival (1.28 ns) into a one-period
+bound.
 
 3. Attempts
 ===========
@@ -66,8 +67,8 @@ mode.
 Run 10 raised the setup margin of repair from 0.05 to 0.30 ns. Repair on
 estimated wires could not reach it, added 10,000 um2 and left sign-off worse.
 Run 11 gave the estimates and the flow's extraction the kit's cut resistances.
-The flow then read its worst path 0.45 ns better than sign-off, but repair on the
-global routes fell short by 0.2 ns and left more endpoints missing. Run 09
+The flow then read its worst path 0.45 ns better than sign-off, but repair on
+the global routes fell short by 0.2 ns and left more endpoints missing. Run 09
 stays the IHP layout, with a worst miss of 0.219 ns, 4.2% of the period.
 
 4. Open
@@ -75,4 +76,5 @@ stays the IHP layout, with a worst miss of 0.219 ns, 4.2% of the period.
 
 Closing the remaining 0.22 ns needs repair on wires that sign-off would read
 alike, or a larger drive on the combiner's and solver's product operands. The
-reset bound needs the change to the constraints named in record 05.
+reset bound needs the change to the constraints named in record *Runs 05 to
+07: IHP tracks, hot spots and routing*.

@@ -33,8 +33,8 @@ bypass is now the synchronized reset ORed with ``scan_mode`` AND the inverted
 port, which ``scan_mode`` at 0 cuts.
 
 The ASAP7 grid had been sized for 1.6 W/mm2 against about 2 W/mm2 drawn, and
-band M's M5 straps were fed only from the band's ends. Record 08 gives the new
-grid.
+band M's M5 straps were fed only from the band's ends. The record *Runs 12 to
+15: ASAP7 power grid* gives the new grid.
 
 The testbench read ``scan_en`` for its pass-through check one cycle late. The
 RTL's pass-through ignores ``scan_en``, but in the netlist the register takes

@@ -11,11 +11,12 @@ Runs 16 and 17: the outline at RTL freeze
 ========
 
 Up to run 16 the floorplan sized the core from the synthesized cells with
-their scan twins at 58%. Placement then added port buffers and repair, and
-the blocks placed at 60.2% (ASAP7, run 16) and 61.6% (IHP, run 14). The
+their scan twins at 58%. Placement then added port buffers and repair, and the
+blocks placed at 60.2% (ASAP7, run 16) and 61.6% (IHP, run 14). The
 specification fixes the outline at RTL freeze at 58%, so the outline was
 derived from the placed cells and taps of those runs and written into each
-kit's layout settings, on the width grid of record 11.
+kit's layout settings, on the width grid of record *Runs 16 and 18: the first
+pair layouts*.
 
 2. Result
 =========

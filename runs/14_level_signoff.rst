@@ -52,11 +52,14 @@ DRC and LVS, and the excerpt of the first is kept in
 ==========
 
 The pair's mutant check runs the pair's one testbench run, and six mutants of
-the block survived it, above the bar. The IHP block's check let one survive
-while the machine was loaded, which it had proved equivalent when run alone.
-The testbench document (section 4.2) answers each: four are caught by the
-block runs, two are equivalent, and one, a symbol issued a cycle late after
-idle time, survives because the interface leaves the symbol latency free.
+the block survived it, above the bar. The IHP block's check let one of 20
+control mutants survive, above its bar of 70%, because its equivalence proof
+did not finish. The later run of ``make signoff`` from a clean checkout proved
+the same mutant equivalent (the record *Clean rebuild: scan length and pair
+budget checks*). Testbenches, section 4.2 Surviving mutants, answers each:
+four are caught by the block runs, two are equivalent, and one, a symbol
+issued a cycle late after idle time, survives because the interface leaves the
+symbol latency free.
 
 4. Rebuild from a clean checkout
 ================================
@@ -70,5 +73,5 @@ records compared (``runs/signoff/make_signoff.txt``).
 ==========
 
 The pair's figures are those of its boundary paths through the block's views
-and of its ring. The runs' main figures are given in the runs table's
-section 3.
+and of its ring. The runs' main figures are given in Loches-IRC layout
+runs, section 3 Sign-off.

@@ -10,8 +10,9 @@ Loches-IRC layout runs
 1. Runs
 =======
 
-Every run below started from the synthesized netlist of its kit (40,943 cells
-on ASAP7 with two rotation engines, 50,990 on IHP with one) and used the flow's
+Runs 01 to 11 started from the synthesized netlist of their kit (40,943 cells
+on ASAP7 with two rotation engines, 50,990 on IHP with one), and later runs
+from the new synthesis given below the table. Every run used the flow's
 constraints, in which ``scan_en`` and ``scan_mode`` are free. The runs are
 listed in the following table. Slack is the worst of both corners (setup at
 the slow corner), on estimated wires up to global route and on extracted wires
@@ -57,40 +58,50 @@ leave out fill, decap and tap cells.
    ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
-on the reset pins, which this flow's free ``scan_mode`` opens (record 05).
-Between registers IHP keeps +0.05 ns or more at every stage from the tree on.
+on the reset pins, which this flow's free ``scan_mode`` opens (record *Runs 05
+to 07: IHP tracks, hot spots and routing*). Between registers IHP keeps +0.05
+ns or more at every stage from the tree on.
 
 Runs 12 to 15 start from a new synthesis of both kits (41,716 cells on ASAP7
 and 51,167 on IHP), after the reset bypass became an OR with ``scan_mode`` and
 the reset pins were timed from their clocks alone. Up to run 11, and for ASAP7
 in run 12, the figures after detailed routing were timed without wires, since
-the extraction did not reach the timer (record 09). From run 13 on (run 12 on
-IHP) they are timed on the extracted wires.
+the extraction did not reach the timer (record *Runs 12 to 14: IHP timing
+against sign-off*). From run 13 on (run 12 on IHP) they are timed on the
+extracted wires.
 
-Run 16 lays the ASAP7 block out on the width grid of record 11, and run 17
-both blocks at the outline fixed at RTL freeze (record 13). Runs 18 to 20 are
+Run 16 lays the ASAP7 block out on the width grid of record *Runs 16 and 18:
+the first pair layouts*, and run 17 both blocks at the outline fixed at RTL
+freeze (record *Runs 16 and 17: the outline at RTL freeze*). Runs 18 to 20 are
 the pair level, two instances of the block of their kit abutted in a ring,
-where the cells and cell area count the ring's own cells alone. Runs 18 and
-19 used the blocks of run 16 (ASAP7) and run 14 (IHP), and run 20 those of run
+where the cells and cell area count the ring's own cells alone. Runs 18 and 19
+used the blocks of run 16 (ASAP7) and run 14 (IHP), and run 20 those of run
 17.
 
-The runs that decided something have their own records:
+The runs that decided something have their own records, which are listed in
+the following table by title.
 
-- record 01 (run 01): unit rules that matched no instance, and band N;
-- record 02 (runs 02 and 03): overflow along the ASAP7 M5 straps;
-- record 03 (runs 02, 03 and 07): the reset branch of the handshake outputs;
-- record 04 (runs 03, 04 and 08): hold after routing on extracted wires;
-- record 05 (runs 05 to 07): IHP tracks, hot spots and the reset bound;
-- record 06 (runs 08 and 09): buffers at the ports;
-- record 07 (runs 09 to 11): IHP setup at sign-off;
-- record 08 (runs 12 to 15): the ASAP7 power grid;
-- record 09 (runs 12 to 14): IHP timing against sign-off, and the extraction;
-- record 10 (runs 09, 14 and 15): the whole sign-off runs;
-- record 11 (runs 16 and 18): pin access at the pair, abutted nets and the
-  ring's drop;
-- record 12 (runs 19 and 20): the timing views against flat timing;
-- record 13 (runs 16 and 17): the outline at RTL freeze;
-- record 14 (runs 17 and 20): the whole sign-off runs of every level.
+.. table:: Run records
+
+   =========================================================  ===============================================================================
+   Record                                                     Content
+   =========================================================  ===============================================================================
+   Run 01: unit rules and band N                              Unit rules that matched no instance, and band N
+   Runs 02 and 03: overflow along the ASAP7 M5 straps         Overflow along the ASAP7 M5 straps
+   Runs 02, 03 and 07: reset branch of the handshake outputs  The reset branch of the handshake outputs
+   Runs 03, 04 and 08: hold after routing on ASAP7            Hold after routing on extracted wires
+   Runs 05 to 07: IHP tracks, hot spots and routing           IHP tracks, hot spots and the reset bound
+   Runs 08 and 09: buffers at the ports                       Buffers at the ports
+   Runs 09 to 11: IHP setup at sign-off                       IHP setup at sign-off
+   Runs 12 to 15: ASAP7 power grid                            The ASAP7 power grid
+   Runs 12 to 14: IHP timing against sign-off                 IHP timing against sign-off, and the extraction
+   Runs 09, 14 and 15: whole sign-off runs                    The whole sign-off runs
+   Runs 16 and 18: the first pair layouts                     Pin access at the pair, abutted nets and the ring's drop
+   Runs 19 and 20: timing views against flat timing           The timing views against flat timing
+   Runs 16 and 17: the outline at RTL freeze                  The outline at RTL freeze
+   Runs 17 and 20: whole sign-off runs of every level         The whole sign-off runs of every level
+   Clean rebuild: scan length and pair budget checks          Checks of the scan chains and pair budgets, and a rebuild from a clean checkout
+   =========================================================  ===============================================================================
 
 2. Final layouts
 ================
@@ -133,8 +144,9 @@ them with no violation. The pictures are in ``runs/img``.
 ===========
 
 Each level's whole sign-off run on these layouts is excerpted in
-``runs/signoff`` and recorded in ``runs/signoff.csv``. Record 14 gives the
-runs and what they found. The figures are given in the following table.
+``runs/signoff`` and recorded in ``runs/signoff.csv``. The record *Runs 17 and
+20: whole sign-off runs of every level* gives the runs and what they found.
+The figures are given in the following table.
 
 .. table:: Sign-off figures
 

@@ -248,6 +248,17 @@ instances.
    ``c*_cfg_*``                  ``reg_clk``  0.137, 0.881      0.663        0.993, 4.614      3.174
    ============================  ===========  ================  ===========  ================  ===========
 
+The arrival tables of the constraints and the pair's budgets in its sign-off
+configurations are written by ``scripts/pair_budgets.py`` (``make
+budgets-write KIT=asap7`` or ``ihp``) from the layouts' figures and the
+block's own budgets. ``make budgets`` compares the typed tables with the
+routed block and pair and the budgets with the tables and the block, and
+fails where any value differs, as it will after a new layout of either level.
+``make signoff`` runs it, and CI runs the comparison of the budgets. The
+check was seen to fail with one fast-corner arrival of the ASAP7 block moved
+from 84.7 to 86.2 ps, with one arrival figure file missing and with one
+budget of the IHP pair changed from 20.447 to 20.5 ns.
+
 7. Exceptions
 =============
 

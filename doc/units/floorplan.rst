@@ -52,7 +52,10 @@ frozen outlines are given in the following table.
                                1,584,929                   1,545,934
    ==========  ==============  ==========================  ==========================  ===========
 
-The ASAP7 placed area holds 6,622.1 um2 of cells and 49.1 um2 of taps. IHP
+The utilization in the table is the candidate's placed area over the frozen
+core. Placed anew in the frozen outline (run 17), the blocks read 58.0% and
+58.1% in the floorplan check. The ASAP7 placed area holds 6,622.1 um2 of
+cells and 49.1 um2 of taps. IHP
 needs no taps. The die areas are the goal on ``die_area_um2`` in each block's
 sign-off configuration.
 
@@ -86,19 +89,19 @@ the floorplan stops. The logic between registers joins the unit of most of its
 loads, or else of most of its drivers. The register file, core control, output
 FIFO and both reset synchronizers form band N.
 
-The synthesized netlists give the band heights in the following table, in
-rows.
+The synthesized netlists of the frozen RTL give the band heights in the
+following table, in rows of the frozen outline (489 on ASAP7, 404 on IHP).
 
 .. table:: Band heights from the synthesized netlists
 
    ======  ============  ==============  ============  ==============
    Band    ASAP7 rows    ASAP7 share     IHP rows      IHP share
    ======  ============  ==============  ============  ==============
-   S1      44            9.2%            42            10.7%
-   S2      46            9.6%            45            11.5%
-   S3      94            19.7%           96            24.5%
-   M       266           55.6%           184           46.9%
-   N       28            5.9%            25            6.4%
+   S1      44            9.0%            44            10.9%
+   S2      47            9.6%            47            11.6%
+   S3      96            19.6%           98            24.3%
+   M       274           56.0%           189           46.8%
+   N       28            5.7%            26            6.4%
    ======  ============  ==============  ============  ==============
 
 Band M is split across its width. The R bank, the operand buffers and the
@@ -139,9 +142,9 @@ as the following table summarizes. Every pin touches the die edge.
 The pass-through pins stand on every second track of their layer, from
 ``pt_*_data[0]`` at the bottom to ``pt_*_valid`` at the top, centred on the
 track nearest the middle of band M. The west and east lists are the same list,
-so abutted instances meet pin on pin. The edge pins stand on every fourth track,
-and the clock and reset pins on every sixteenth, with a gap of 32 tracks to the
-neighbouring groups.
+so abutted instances meet pin on pin. The edge pins stand on every fourth
+track, and the clock and reset pins on every sixteenth, with a gap of 32
+tracks to the neighbouring groups.
 
 Every port but the clocks meets a buffer (BUFx4 on ASAP7, ``sg13g2_buf_4`` on
 IHP) before any logic, so its load and drive do not follow the logic behind it.
@@ -199,29 +202,31 @@ The layers are given in the following table.
    IHP         TopMetal1                           Vertical straps and supply pins, 2.2 um
    ==========  ==================================  ===========================================
 
-M6 keeps out of the pass-through's pin band and 1.08 um on each side, where the
-bus crosses on that layer, and runs everywhere else. The last M6 strap south of
-the keep-out ends on its edge, so that M5 spans little more than the keep-out
-between two M6 feeds. The M8 straps cover the full height and run to the west and
-east edges at the same offsets in every instance, so they continue across the
-shared edge. Every M8 strap is a supply pin. On the synthesized netlist the
-grid figures are given in the following table.
+M6 keeps out of the pass-through's pin band and 1.08 um on each side, where
+the bus crosses on that layer, and runs everywhere else. The last M6 strap
+south of the keep-out ends on its edge, so that M5 spans little more than the
+keep-out between two M6 feeds. The M8 straps cover the full height and run to
+the west and east edges at the same offsets in every instance, so they
+continue across the shared edge. Every M8 strap is a supply pin. The grid
+figures of the frozen outline, from the grid stage of layout run 17, are given
+in the following table.
 
-.. table:: ASAP7 grid on the synthesized netlist
+.. table:: ASAP7 grid of layout run 17
 
    ==============================  ====================
    Figure                          Value
    ==============================  ====================
-   Keep-out (y, um)                79.96 to 94.41
-   M5 straps                       0.888 um on 10.962 um
+   Keep-out (y, um)                81.37 to 95.82
+   M5 straps                       0.888 um on 11.178 um
    M6 straps, south and north      15 and 7
-   M7 pitch                        7.992 um
-   M8 pitch                        12.150 um
-   Wire drop by estimate           1.03%
+   M7 pitch                        7.452 um
+   M8 pitch                        12.420 um
+   Wire drop by estimate           1.01%
    ==============================  ====================
 
-On the final layouts sign-off measured 1.03% of drop on both ASAP7 rails at
-23.5 mW, and 0.30% on VDD and 0.34% on VSS of IHP at 86.7 mW.
+On the final layouts of run 17 sign-off measured 0.94% of drop on VDD and
+0.93% on VSS of ASAP7 at 22.8 mW, and 0.34% on VDD and 0.25% on VSS of IHP at
+87.2 mW.
 
 The stacked vias from the M2 rails to the M5 straps keep two columns of cuts,
 because cuts over the whole strap width took the M2 and M3 tracks along every
@@ -270,18 +275,18 @@ of equal length, so no chain crosses clocks. Where a chain would end on a
 synchronizer's first stage (a flop that takes a reset port as data), its last
 two flops change places. The tie cells behind the RTL's ``scan_out`` go.
 
-Every register of both netlists is swapped (7,528 on ASAP7, 6,659 on IHP), and
-the chains hold 1,036 or 1,037 flops on ASAP7 and 912 or 913 on IHP for
-``clk``, and 270 for ``reg_clk`` on both kits.
+Every register of both netlists is swapped. In the routed blocks of run 17
+the chains hold 7,530 scan flops on ASAP7 and 6,661 on IHP, 1,037 or 1,038
+on ASAP7 and 913 on IHP for ``clk``, and 270 for ``reg_clk`` on both kits.
 
 7. Routing
 ==========
 
 Signals use M2 to M7 on ASAP7 and Metal2 to Metal5 on IHP, and clocks M4 to M7
 and Metal2 to Metal5. M8 and M9 (TopMetal1 and TopMetal2) carry power alone.
-The IHP tracks lie on the cells' grid, 0.48 um apart on the vertical layers (one
-site) and 0.42 um apart on the horizontal layers (nine to a row), where the
-platform's own tracks miss the cell pins.
+The IHP tracks lie on the cells' grid, 0.48 um apart on the vertical layers
+(one site) and 0.42 um apart on the horizontal layers (nine to a row), where
+the platform's own tracks miss the cell pins.
 
 Global routing reserves part of each layer for the detailed router (40% of M2,
 30% of M3 and 25% above on ASAP7, 65% of Metal2, 50% of Metal3 and 15% above on
@@ -360,8 +365,8 @@ pins, cross both blocks and land cuts on their TopMetal1 straps.
 
 The clock tree of the pair has the two blocks' clock pins as its only sinks.
 Its delay from the pair's clock pin to the blocks' pins, measured at every
-corner on the routed pair, enters the pair's port budgets (constraints
-section 6).
+corner on the routed pair, enters the pair's port budgets (Loches-IRC timing
+constraints, section 6 Pair level).
 
 9. Checks
 =========
@@ -375,3 +380,35 @@ flop, last flop, every scan flop on exactly one chain) and the fanout of
 seen to fail on the ASAP7 placement with ``pt_out_data[5]`` moved 1 um off its
 west twin and ``scan_in[2]`` disconnected, with three misses (the pin pair,
 the empty chain and its 1,037 flops on no chain).
+
+The shift simulation (``make scan``) runs the routed netlist of each block
+with the kit's cell models, ``scan_en`` and ``scan_mode`` at 1 and both clocks
+on the shift waveform. It drives random bits into all 8 chains for 2,560
+cycles and finds for each chain the delay and polarity after which its output
+follows its input. It passes only when every chain follows its input and the
+chain lengths add up to the scan flops of the netlist, so that a chain which
+passes a flop by also fails. The results are given in the following table.
+
+.. table:: Shift simulation of the routed blocks, run 17
+
+   =======  ==============  ==============  ===============  =======
+   Kit      Chains 0 to 6   Chain 7         Scan flops       Result
+   =======  ==============  ==============  ===============  =======
+   ASAP7    1,037 or 1,038  270             7,530            pass
+   IHP      913             270             6,661            pass
+   =======  ==============  ==============  ===============  =======
+
+The simulation was seen to fail on copies of the ASAP7 netlist in which one
+flop of chain 6 took the scan input of its predecessor, so that the chain
+passed that flop by (the chains held 7,529 flops against 7,530), and in which
+that flop took its functional input instead (chain 6 no longer followed its
+input). It also fails when no flop count is given.
+
+The clock tree check (``make clocks``) reads the figures that the view
+sessions and the pair's arrival sessions write, one corner each, and holds
+each block's insertion delay and arrival spread of both clocks at every
+corner, the insertion from the pair's clock pin, and the ASAP7 SLVT share to
+the targets. The constraints set no slew limit on clock paths, so the check
+reads no clock slew. It was seen to fail on copies of the ASAP7 figures with
+the fast corner's spread of ``clk`` at 80.5 ps, with the SLVT share at 28.1%,
+with one figure missing and with one line cut short.

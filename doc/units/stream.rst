@@ -196,11 +196,11 @@ sample of the other branch expires it.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The regressor takes the even pair into x\ :sub:`1` and x\ :sub:`3` and the odd
-pair into x\ :sub:`2` and x\ :sub:`4`. A marker pair always starts a symbol, with
-index 0, and drops a half-built symbol. Every other symbol takes the previous
-index plus 1, modulo 64. A complete symbol is held until it is issued, and no
-pair is taken while a symbol is held or in its ``sym_valid`` cycle, so x and
-``sym_index`` are stable in that cycle.
+pair into x\ :sub:`2` and x\ :sub:`4`. A marker pair always starts a symbol,
+with index 0, and drops a half-built symbol. Every other symbol takes the
+previous index plus 1, modulo 64. A complete symbol is held until it is
+issued, and no pair is taken while a symbol is held or in its ``sym_valid``
+cycle, so x and ``sym_index`` are stable in that cycle.
 
 A held symbol is issued when 8 cycles have passed since the previous issue and
 a credit is free. ``sym_valid``, ``sym_opening`` and ``sym_publish`` are
@@ -228,11 +228,11 @@ symbols, 3 in its storage and 1 in the output register, so the count starts at
    ====================================  ===============  ============================================
 
 A symbol so counts from its issue until it leaves the block, through the
-combiner, the slicer and the FIFO. The FIFO never overflows and the slicer needs
-no back-pressure. From issue to the earliest transfer takes 12 cycles, so two
-credits keep the 8-cycle rate with ``sym_tready`` held high, and the other two
-absorb short stalls. Assertions check that the count never exceeds 4 and that
-the FIFO is never written when full.
+combiner, the slicer and the FIFO. The FIFO never overflows and the slicer
+needs no back-pressure. From issue to the earliest transfer takes 12 cycles,
+so two credits keep the 8-cycle rate with ``sym_tready`` held high, and the
+other two absorb short stalls. Assertions check that the count never exceeds 4
+and that the FIFO is never written when full.
 
 9.1.6 Combiner
 ~~~~~~~~~~~~~~
@@ -276,8 +276,8 @@ register.
 The output FIFO has 3 storage entries and the output register. The output
 register is loaded when ``sym_tready`` is high or the register is empty, with
 ``sym_tready`` on the enable directly, so that a symbol taken at an edge is
-replaced at that edge and never sent twice. ``sym_tvalid`` is the register ANDed
-with the inverted reset.
+replaced at that edge and never sent twice. ``sym_tvalid`` is the register
+ANDed with the inverted reset.
 
 9.1.9 Timing toward the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,8 +304,9 @@ a cycle with ``sym_publish`` high.
 ~~~~~~~~~~~~~~~~~~~
 
 ``irc_passthrough`` is one register of 97 bits, valid and data, without reset
-and with only wiring between it and the pins. The bus is so registered once in
-every instance, and it keeps flowing while the core is reset.
+and with no logic between it and the pins, where the layout adds one port
+buffer each. The bus is so registered once in every instance, and it keeps
+flowing while the core is reset.
 
 9.1.11 Unit tests
 ~~~~~~~~~~~~~~~~~

@@ -252,35 +252,36 @@ the random run's own random phase still sets the state.
 4 Results
 =========
 
-The runs were measured on the RTL with two rotation engines, in Verilator 5
-with a ``clk`` period of 1.0 ns. The results are given in the following table.
+The runs below are those of the whole sign-off run of the ASAP7 block on the
+layouts of run 17, on the RTL with two rotation engines, in Verilator 5 with a
+``clk`` period of 1.0 ns. The results are given in the following table.
 
 .. table:: Block runs on the RTL
 
    ================  ==========  ==========  ==================================
    Run               Cycles      Seconds     Result
    ================  ==========  ==========  ==================================
-   workload          62,297      0.25        pass
-   resets            107,317     0.41        pass
-   random            14,005      0.07        pass
-   skew              48,479      0.19        pass
-   backpressure      27,051      0.12        pass
-   regs              9,857       0.05        pass
-   restart           26,141      0.11        pass
-   config            36,383      0.14        pass
-   fullscale         15,905      0.06        pass
-   branchloss        26,147      0.10        pass
+   workload          62,297      0.55        pass
+   resets            107,317     0.60        pass
+   random            25,309      0.20        pass
+   skew              48,479      0.22        pass
+   backpressure      28,953      0.19        pass
+   regs              9,859       0.08        pass
+   restart           26,141      0.17        pass
+   config            36,383      0.18        pass
+   fullscale         15,905      0.10        pass
+   branchloss        26,147      0.12        pass
    ================  ==========  ==========  ==================================
 
-The ten runs take about 1.5 seconds together. The workload run is the one whose
-switching activity gives the block's power. The workload gives
-``FIGURE symbol_cycles 8.000`` and ``FIGURE update_cycles 16.000``. The pair run
-takes 61,945 cycles and 0.43 seconds and passes. The resets and workload runs
-also pass at a ``clk`` period of 5.208 ns. Built with ``--x-initial unique``
-and run with ``+verilator+rand+reset+2`` from two seeds, every run gives the
-same result. The four-state simulator gives the same results. With one
-rotation engine (``IRC_ROTATORS`` 1, cases ``*_r1``) every run passes too, and
-the workload gives ``FIGURE update_cycles 32.000``.
+The ten runs take about 2.4 seconds together. The workload run is the one
+whose switching activity gives the block's power. The workload gives ``FIGURE
+symbol_cycles 8.000`` and ``FIGURE update_cycles 16.000``. The pair run takes
+61,945 cycles and 0.65 seconds and passes. The resets and workload runs also
+pass at a ``clk`` period of 5.208 ns. Built with ``--x-initial unique`` and
+run with ``+verilator+rand+reset+2`` from two seeds, every run gives the same
+result. The four-state simulator gives the same results. With one rotation
+engine (``IRC_ROTATORS`` 1, cases ``*_r1``) every run passes too, and the
+workload gives ``FIGURE update_cycles 32.000``.
 
 Each of the following faults, put into a copy of the RTL, made the named run
 fail. They show that the checks can fail.
@@ -343,10 +344,12 @@ listed in the following table.
 The mutant check of the pair configurations runs the pair run alone, so
 mutants inside an instance can survive it that the block runs catch. The
 mutants that survived there are given in the following table with the answer
-to each, together with one that survived the block check of the IHP product
-once, when its equivalence proof did not finish in time. Each was put into a
-copy of the RTL and run through the ten block runs with two rotation engines
-and with one, with the same outcome in both.
+to each, together with one (``busy`` held at 1) that survived the block check
+of the IHP product in its whole run on the layout of run 17, where the check's
+equivalence proof of it did not finish. The check proved it equivalent in the
+run of ``make signoff`` from a clean checkout of commit ``3155fad``. Each was
+put into a copy of the RTL and run through the ten block runs with two
+rotation engines and with one, with the same outcome in both.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -365,7 +368,8 @@ and with one, with the same outcome in both.
        8 cycles are unchanged. The specification gives no latency from the
        branch inputs to ``sym_tvalid``, so no check written from it can see
        the change, although it breaks the issue rule of the stream units
-       (section 9.1.4). In the workload run every symbol comes one cycle
+       (Loches-IRC block specification, section 9.1.4 Regressor and symbol
+       issue). In the workload run every symbol comes one cycle
        later than on the RTL, with the same data.
    * - ``irc_cordic_round``, bit 19 of a saturation value inverted
      - Equivalent. No engine output leaves 20 bits (section 4.1), so neither
