@@ -164,3 +164,8 @@ The figures are given in the following table.
 
 The pair's timing runs through the block's views and covers the paths across
 its boundary, and its power counts each block with the power of its own run.
+
+``make signoff`` from a clean checkout of commit ``3155fad`` rebuilt all four
+layouts byte for byte and ended every level in SIGNOFF PASS with the same
+figures. Two more draws of the ASAP7 DRC windows at each level passed. The
+record *Clean rebuild: scan length and pair budget checks* gives both.
