@@ -491,6 +491,20 @@ dropped. While ``sym_tready`` is held low the branch FIFOs fill and
 ``br0_tready`` and ``br1_tready`` fall. The sustained rate is one symbol every
 8 cycles.
 
+A symbol is offered 14 cycles after the rising edge E that takes its last
+sample, which is the later of the two branch transfers of its second T/2
+sample. ``sym_tvalid`` therefore rises just after edge E + 14. A symbol can
+wait for the 8-cycle spacing behind the symbol before it, or for room in the
+output FIFO, and is then offered later. It has waited for neither when all of
+the following hold:
+
+- the symbol before it was taken at edge E + 7 or earlier,
+- the fourth symbol before it was taken at edge E + 2 or earlier,
+- both branches delivered its first T/2 sample at edge E - 2 or earlier.
+
+A core reset counts as the transfer of every symbol in flight. The latency of
+a symbol that does not meet these conditions is not specified.
+
 7. Register file
 ================
 

@@ -417,11 +417,13 @@ module loches_irc_tb;
   bit          branch_fire       [2];
   logic [23:0] filler_data       [2];
   int          filler_pos        [2];
+  int          sample_edge       [2][MAX_SAMPLES];
 
   function automatic int next_gap();
     case (gap_mode)
       0:       return 4;
       1:       return $urandom_range(1, 7);
+      3:       return $urandom_range(4, 7);
       default: return 12;
     endcase
   endfunction
@@ -459,6 +461,7 @@ module loches_irc_tb;
       for (int branch = 0; branch < 2; branch++) begin
         if (branch_fire[branch]) begin
           if (stream_pos[branch] >= stream_pre[branch]) begin
+            sample_edge[branch][stream_pos[branch] - stream_pre[branch]] = edge_count;
             stream_sent[branch]++;
           end
           if (stream_first_edge[branch] < 0) begin
@@ -481,6 +484,9 @@ module loches_irc_tb;
           stream_sent[branch]       = 0;
           stream_first_edge[branch] = -1;
           filler_pos[branch]        = -1;
+          for (int index = 0; index < request_samples; index++) begin
+            sample_edge[branch][index] = -1;
+          end
         end
         stream_samples = request_samples;
         stream_loop    = request_loop;
@@ -580,10 +586,51 @@ module loches_irc_tb;
   int          ready_percent;
   int          ready_low_left;
   int          ready_period_left;
+  int          take_edge         [4];
+  int          latency_checked;
+  int          latency_gaps      [2];
+
+  // A symbol is offered 14 edges after the branch transfer that completes it
+  // unless it has to wait. It cannot wait when the symbol before it was taken
+  // at most 7 edges after that transfer, the fourth before it at most 2, and
+  // its first samples came at least 2 edges before.
+  localparam int SYM_LATENCY = 14;
+
+  function automatic int later_edge(int sample);
+    return (sample_edge[0][sample] > sample_edge[1][sample]) ? sample_edge[0][sample] : sample_edge[1][sample];
+  endfunction
+
+  task automatic check_latency(input int symbol);
+    int first;
+    int last;
+    int previous;
+    if (sample_edge[0][2 * symbol + 1] < 0 || sample_edge[1][2 * symbol + 1] < 0) begin
+      fail($sformatf("case %s: symbol %0d offered before its samples were taken", case_name, symbol));
+    end
+
+    first = later_edge(2 * symbol);
+    last  = later_edge(2 * symbol + 1);
+    if (take_edge[0] > last + 7 || take_edge[3] > last + 2 || last < first + 2) begin
+      return;
+    end
+
+    if (edge_count - last != SYM_LATENCY) begin
+      fail($sformatf("case %s: symbol %0d offered %0d cycles after its last sample at edge %0d, expected %0d",
+                     case_name, symbol, edge_count - last, last, SYM_LATENCY));
+    end
+    latency_checked++;
+    if (symbol > 0) begin
+      previous = later_edge(2 * symbol - 1);
+      latency_gaps[(last - previous) % 2]++;
+    end
+  endtask
 
   task automatic symbols_expect(input int mode, input int expected);
     request_sym_mode     = mode;
     request_sym_expected = expected;
+    latency_checked      = 0;
+    latency_gaps[0]      = 0;
+    latency_gaps[1]      = 0;
     sym_request          = 1'b1;
     while (sym_request) begin
       tick();
@@ -604,6 +651,9 @@ module loches_irc_tb;
     ready_low_left    = 0;
     ready_period_left = 0;
     sym_tready        = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      take_edge[index] = -ENDLESS;
+    end
     forever begin
       @(negedge clk);
 
@@ -628,6 +678,18 @@ module loches_irc_tb;
         sym_count++;
       end
 
+      // last four symbols taken, forgotten in a core reset
+      if (core_in_reset()) begin
+        for (int index = 0; index < 4; index++) begin
+          take_edge[index] = -ENDLESS;
+        end
+      end else if (fire) begin
+        for (int index = 3; index > 0; index--) begin
+          take_edge[index] = take_edge[index - 1];
+        end
+        take_edge[0] = edge_count;
+      end
+
       if (sym_request) begin
         sym_mode     = request_sym_mode;
         sym_expected = request_sym_expected;
@@ -641,6 +703,11 @@ module loches_irc_tb;
           fail($sformatf("symbol %h withdrawn or changed before sym_tready: now valid %b data %h",
                          seen, sym_tvalid, sym_tdata));
         end
+      end
+
+      // issue latency of a newly offered symbol
+      if (armed && sym_tvalid === 1'b1 && !held && sym_mode == SYM_COMPARE && sym_count < sym_expected) begin
+        check_latency(sym_count);
       end
 
       // ready
@@ -1289,7 +1356,8 @@ module loches_irc_tb;
       end
     end
     poll_weights = 1'b0;
-    $display("case %s: %0d symbols and %0d weight sets matched", case_name, sym_count, solves_seen);
+    $display("case %s: %0d symbols and %0d weight sets matched, %0d symbol latencies checked", case_name,
+             sym_count, solves_seen, latency_checked);
   endtask
 
   task automatic run_full_pass();
@@ -1758,6 +1826,13 @@ module loches_irc_tb;
     // publication symbol, which must still leave it to the second one.
     gap_mode   = 2;
     core_reset_pass(0, 120, 0, 0, -1, -1);
+
+    // idle times of both parities before symbols, sym_tready high
+    gap_mode   = 3;
+    core_reset_pass(1, 200, 0, 0, -1, -1);
+    if (latency_gaps[0] == 0 || latency_gaps[1] == 0) begin
+      fail($sformatf("random sample gaps gave %0d even and %0d odd symbol gaps", latency_gaps[0], latency_gaps[1]));
+    end
     gap_mode   = 0;
   endtask
 

@@ -55,10 +55,11 @@ both branches, on a common grid of sample slots. Skew is made by sending a
 number of filler samples (random data, ``tuser`` low) ahead of the case on one
 branch, and a phase within a sample by delaying one branch by 1 to 7 cycles. A
 filler can carry a marker of its own, which models a marker left over from a
-frame that a reset cut off. In the back-pressure runs the slots are 1 to 7
-cycles apart at random, so the input also comes in bursts. A sample that waits
-for ``tready`` is held unchanged. Data and ``tuser`` are random while
-``tvalid`` is low.
+frame that a reset cut off. In the first phase of the back-pressure run the
+slots are 1 to 7 cycles apart at random, so the input also comes in bursts. In
+its last phase they are 4 to 7 cycles apart at random, so the idle time before
+a symbol varies without bursts. A sample that waits for ``tready`` is held
+unchanged. Data and ``tuser`` are random while ``tvalid`` is low.
 
 The register writes of a case are issued as the case file states. A write with
 a symbol number is issued once the first sample of that symbol has been taken
@@ -102,6 +103,10 @@ The checks listed in the following table run in every cycle of every run.
    * - Symbol output
      - A symbol offered is held until it is taken, each symbol matches the
        next expected one, and no symbol comes beyond the expected number
+   * - Symbol latency
+     - A symbol that waits neither for the symbol spacing nor for a credit is
+       offered exactly 14 cycles after the edge that takes its last sample
+       (section 1.5)
    * - AXI4-Lite responses
      - Every response follows a request, each request gets exactly one
        response, responses are OKAY and are held until taken, and
@@ -110,6 +115,44 @@ The checks listed in the following table run in every cycle of every run.
 
 A watchdog ends a run that passes 600,000 cycles (``+max_cycles``), and every
 wait has its own limit.
+
+1.5 Symbol latency
+------------------
+
+The check follows the latency rule of the interface specification (Loches-IRC
+interface specification, section 6 Symbol output). A symbol that waits neither
+for the 8-cycle spacing nor for room in the output FIFO is offered 14 cycles
+after the edge E that takes its last sample. The rule agrees with the block
+specification. The sample is written into its branch FIFO at edge E + 1
+(section 9.1.3 Branch deskew), the pair is taken at edge E + 2, and the symbol
+is issued in the next cycle, so ``sym_valid`` is set at edge E + 3 (sections
+9.1.4 Regressor and symbol issue and 9.1.5 Credit protocol). ``sym_tvalid`` is
+set 11 cycles later (sections 9.1.1 Cycle numbering and 9.1.8 Output FIFO).
+
+The three conditions of the rule are seen at the ports. A symbol is taken 12
+cycles after its issue at the earliest (section 9.1.5 Credit protocol), so a
+symbol before it taken at edge E + 7 was issued at least 8 cycles before this
+one, and the output register is empty when this one arrives. The fourth symbol
+before it taken at edge E + 2 leaves a credit free at the issue. A first T/2
+sample at edge E - 2 leaves the cycle that the deskew takes to align on a
+marker pair, so the first pair never delays the second.
+
+A core reset counts as the departure of every symbol in flight, because it
+empties the pipeline and sets the credits to 4. The check applies to every
+symbol of a compared pass that meets these conditions, in every run and
+whatever the state of ``sym_tready``. It fails with the symbol, its latency and
+the edge of its last sample. With one sample every 4 cycles and ``sym_tready``
+high every symbol meets the conditions, except in a pass whose first samples
+came in a burst after a core reset. The symbols of such a pass wait for the
+spacing until it ends, since the input rate equals the symbol rate, and none of
+them is checked. Each pass prints the number of symbols checked.
+
+A fault in the spacing count can delay a symbol on one parity of the idle time
+before it only (section 4.2). The last phase of the backpressure run therefore
+sends its samples with random gaps, and it fails unless the cycles between the
+last samples of consecutive checked symbols are odd for some symbols and even
+for others. This guard was seen to fail with the slots of that phase held 5
+cycles apart.
 
 2 Runs
 ======
@@ -188,8 +231,11 @@ that each covers.
        random ``cfg_bready`` and ``cfg_rready``. Then 800 symbols with
        ``sym_tready`` held high and a skew of 3 samples, and 120 symbols at
        one sample every 12 cycles after a core reset, so that the first
-       solve ends before the first publication symbol. Every symbol once,
-       in order and bit-exact.
+       solve ends before the first publication symbol. Last, 200 symbols
+       after a core reset with ``sym_tready`` high and sample slots 4 to 7
+       cycles apart at random, so that idle times of both parities come
+       before the symbols (section 1.5). Every symbol once, in order and
+       bit-exact.
      - 4, 19
    * - ``+test=regs``
      - workload
@@ -265,15 +311,20 @@ layouts of run 17, on the RTL with two rotation engines, in Verilator 5 with a
    resets            107,317     0.60        pass
    random            25,309      0.20        pass
    skew              48,479      0.22        pass
-   backpressure      28,953      0.19        pass
-   regs              9,859       0.08        pass
+   backpressure      29,991      0.15        pass
+   regs              9,857       0.06        pass
    restart           26,141      0.17        pass
    config            36,383      0.18        pass
    fullscale         15,905      0.10        pass
    branchloss        26,147      0.12        pass
    ================  ==========  ==========  ==================================
 
-The ten runs take about 2.4 seconds together. The workload run is the one
+The backpressure and regs rows were measured again in Verilator on the RTL
+after the latency check of section 1.5 was added, on a machine that ran the ten
+runs in 1.9 seconds. The backpressure run gained its last phase. The regs run
+compares no symbols and is 2 cycles shorter, because the simulator draws its
+random values in another order. The other runs kept their cycle counts. The
+ten runs take about 2.4 seconds together. The workload run is the one
 whose switching activity gives the block's power. The workload gives ``FIGURE
 symbol_cycles 8.000`` and ``FIGURE update_cycles 16.000``. The pair run takes
 61,945 cycles and 0.65 seconds and passes. The resets and workload runs also
@@ -294,6 +345,7 @@ Held marker expires one sample late (skew 9 aligns)      skew
 Held marker expires one sample early (skew 8 fails)      skew
 Output register loaded whatever ``sym_tready`` is        backpressure
 One bit of the pass-through data inverted                resets
+Symbol spacing count set to 1 while it rests at 0        workload
 =======================================================  ==============
 
 4.1 Coverage
@@ -362,15 +414,15 @@ rotation engines and with one, with the same outcome in both.
        the ID value instead of 0.
    * - ``irc_regressor``, bit 0 of ``spacing`` held at 1 while the count
        rests at 0
-     - Not answered. After the issue logic has been idle, a complete symbol
-       can enter the combiner one cycle late, depending on the parity of the
-       idle time. The symbols, their order and the rate of one symbol every
-       8 cycles are unchanged. The specification gives no latency from the
-       branch inputs to ``sym_tvalid``, so no check written from it can see
-       the change, although it breaks the issue rule of the stream units
-       (Loches-IRC block specification, section 9.1.4 Regressor and symbol
-       issue). In the workload run every symbol comes one cycle
-       later than on the RTL, with the same data.
+     - Caught by workload, resets, skew, backpressure, restart, config,
+       fullscale and branchloss through the symbol latency check (section
+       1.5). The count then toggles while the issue logic is idle, so a
+       symbol that completes after an idle time of one parity enters the
+       combiner one cycle late. The first symbol after a reset is one of
+       them, and the workload run fails with ``symbol 0 offered 15 cycles
+       after its last sample at edge 417, expected 14``. The last phase of
+       the backpressure run, run alone, fails at a symbol that follows a
+       random gap.
    * - ``irc_cordic_round``, bit 19 of a saturation value inverted
      - Equivalent. No engine output leaves 20 bits (section 4.1), so neither
        saturation arm is reached.
@@ -398,9 +450,8 @@ rotation engines and with one, with the same outcome in both.
 The runs check the block at its ports only. Gate-level runs, coverage and
 mutants are run by the sign-off command on the same runs. No run compares a
 pilot write made during a stream with the model, since the symbol at which it
-first acts depends on the cycle of the write. One mutant of the symbol issue
-survives every run, because the specification leaves the latency of the
-symbol output free (section 4.2).
+first acts depends on the cycle of the write. The latency of a symbol that
+waits for the spacing or for a credit is not checked (section 1.5).
 
 6 Four-state check after reset
 ==============================
