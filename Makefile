@@ -26,7 +26,7 @@ include tools/tools.mk
 help:
 	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
 	@echo "         pnr-asap7 pnr-ihp pnr-pair-asap7 pnr-pair-ihp clocks flat-asap7 flat-ihp"
-	@echo "         scan xcheck budgets signoff-CONFIG signoff ci"
+	@echo "         scan xcheck budgets equiv-placed equiv-final signoff-CONFIG signoff ci"
 	@echo "views:   make pnr-handoff KIT=asap7|ihp writes build/handoff/KIT"
 	@echo "configs: $(CONFIGS)"
 
@@ -193,7 +193,13 @@ $(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_i
 signoff:
 	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-views pnr-handoff pnr-image"
 	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds pnr-arrival pnr-image"
-	$(MAKE) -k scan xcheck clocks budgets flat-asap7 flat-ihp $(addprefix signoff-,$(CONFIGS))
+	$(MAKE) -k scan xcheck clocks budgets equiv-final flat-asap7 flat-ihp $(addprefix signoff-,$(CONFIGS))
+
+# The routed netlists against the RTL
+.PHONY: equiv-final
+equiv-final:
+	$(MAKE) equiv-irc_asap7 EQUIV_NETLIST_irc_asap7=build/pnr/irc_asap7/final.v
+	$(MAKE) equiv-irc_ihp EQUIV_NETLIST_irc_ihp=build/pnr/irc_ihp/final.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration
