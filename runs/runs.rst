@@ -101,6 +101,7 @@ the following table by title.
    Runs 16 and 17: the outline at RTL freeze                  The outline at RTL freeze
    Runs 17 and 20: whole sign-off runs of every level         The whole sign-off runs of every level
    Clean rebuild: scan length and pair budget checks          Checks of the scan chains and pair budgets, and a rebuild from a clean checkout
+   Block sign-off with the symbol latency check               The symbol latency check, the blocks' sign-off again, routed netlists' equivalence
    =========================================================  ===============================================================================
 
 2. Final layouts
@@ -168,4 +169,7 @@ its boundary, and its power counts each block with the power of its own run.
 ``make signoff`` from a clean checkout of commit ``3155fad`` rebuilt all four
 layouts byte for byte and ended every level in SIGNOFF PASS with the same
 figures. Two more draws of the ASAP7 DRC windows at each level passed. The
-record *Clean rebuild: scan length and pair budget checks* gives both.
+record *Clean rebuild: scan length and pair budget checks* gives both. The
+blocks' whole runs were repeated at commit ``3c6a4c7`` with the testbench's
+symbol latency check, and passed with the same figures (record *Block
+sign-off with the symbol latency check*).

@@ -299,32 +299,28 @@ the random run's own random phase still sets the state.
 =========
 
 The runs below are those of the whole sign-off run of the ASAP7 block on the
-layouts of run 17, on the RTL with two rotation engines, in Verilator 5 with a
-``clk`` period of 1.0 ns. The results are given in the following table.
+layouts of run 17 with the latency check of section 1.5, on the RTL with two
+rotation engines, in Verilator 5 with a ``clk`` period of 1.0 ns. The results
+are given in the following table.
 
 .. table:: Block runs on the RTL
 
    ================  ==========  ==========  ==================================
    Run               Cycles      Seconds     Result
    ================  ==========  ==========  ==================================
-   workload          62,297      0.55        pass
-   resets            107,317     0.60        pass
-   random            25,309      0.20        pass
-   skew              48,479      0.22        pass
-   backpressure      29,991      0.15        pass
-   regs              9,857       0.06        pass
+   workload          62,297      0.34        pass
+   resets            107,317     0.58        pass
+   random            25,309      0.16        pass
+   skew              48,479      0.24        pass
+   backpressure      31,863      0.22        pass
+   regs              9,859       0.08        pass
    restart           26,141      0.17        pass
-   config            36,383      0.18        pass
-   fullscale         15,905      0.10        pass
-   branchloss        26,147      0.12        pass
+   config            36,383      0.26        pass
+   fullscale         15,905      0.11        pass
+   branchloss        26,147      0.18        pass
    ================  ==========  ==========  ==================================
 
-The backpressure and regs rows were measured again in Verilator on the RTL
-after the latency check of section 1.5 was added, on a machine that ran the ten
-runs in 1.9 seconds. The backpressure run gained its last phase. The regs run
-compares no symbols and is 2 cycles shorter, because the simulator draws its
-random values in another order. The other runs kept their cycle counts. The
-ten runs take about 2.4 seconds together. The workload run is the one
+The ten runs take about 2.3 seconds together. The workload run is the one
 whose switching activity gives the block's power. The workload gives ``FIGURE
 symbol_cycles 8.000`` and ``FIGURE update_cycles 16.000``. The pair run takes
 61,945 cycles and 0.65 seconds and passes. The resets and workload runs also
@@ -399,7 +395,8 @@ mutants that survived there are given in the following table with the answer
 to each, together with one (``busy`` held at 1) that survived the block check
 of the IHP product in its whole run on the layout of run 17, where the check's
 equivalence proof of it did not finish. The check proved it equivalent in the
-run of ``make signoff`` from a clean checkout of commit ``3155fad``. Each was
+run of ``make signoff`` from a clean checkout of commit ``3155fad``, and in
+both blocks' runs at commit ``3c6a4c7``. Each was
 put into a copy of the RTL and run through the ten block runs with two
 rotation engines and with one, with the same outcome in both.
 
