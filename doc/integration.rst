@@ -198,3 +198,33 @@ views agree with flat timing of two abutted instances within 1.3 ps on ASAP7
 and 0.003 ns on IHP (section 6). The reset pins' bound of one core period,
 which ignores clock latency, cannot be carried by a view, and an array's
 reset wiring is to be timed flat.
+
+8. Fill and density
+===================
+
+The block's rows hold filler cells (ASAP7 fill and decap cells, IHP plain
+fill cells), but the block carries no metal or active fill. The IHP kit's
+density rules were run once on the routed IHP block. Activ and every metal
+layer lie below their minimum, GatPoly meets its own, and no layer is above
+its maximum, as the following table gives. The chip's fill must therefore
+cover the block. The ASAP7 DRC deck that sign-off runs holds no density
+rules.
+
+.. table:: Global density of the IHP block without fill
+
+   ==========  ==========  ==========  ==========
+   Layer       Density     Minimum     Maximum
+   ==========  ==========  ==========  ==========
+   Activ       33.5%       35%         55%
+   GatPoly     18.2%       15%         n/a
+   Metal1      28.7%       35%         60%
+   Metal2      9.0%        35%         60%
+   Metal3      10.9%       35%         60%
+   Metal4      9.2%        35%         60%
+   Metal5      6.5%        35%         60%
+   TopMetal1   3.0%        25%         70%
+   TopMetal2   0.0%        25%         70%
+   ==========  ==========  ==========  ==========
+
+The windows of 800 by 800 um on Metal2 to Metal5 are also below their minimum
+of 25%.
