@@ -26,7 +26,7 @@ include tools/tools.mk
 help:
 	@echo "targets: cases bench synth-asap7 synth-ihp equiv-CONFIG early-CONFIG"
 	@echo "         pnr-asap7 pnr-ihp pnr-pair-asap7 pnr-pair-ihp clocks flat-asap7 flat-ihp"
-	@echo "         scan xcheck budgets equiv-placed equiv-final signoff-CONFIG signoff ci"
+	@echo "         scan xcheck budgets equiv-placed equiv-final drc-draws signoff-CONFIG signoff ci"
 	@echo "views:   make pnr-handoff KIT=asap7|ihp writes build/handoff/KIT"
 	@echo "configs: $(CONFIGS)"
 
@@ -200,6 +200,24 @@ signoff:
 equiv-final:
 	$(MAKE) equiv-irc_asap7 EQUIV_NETLIST_irc_asap7=build/pnr/irc_asap7/final.v
 	$(MAKE) equiv-irc_ihp EQUIV_NETLIST_irc_ihp=build/pnr/irc_ihp/final.v
+
+# More draws of the ASAP7 block's DRC windows, which sign-off checks on a
+# draw of 36 of 126, and the windows that all draws reached together. Draws
+# run side by side with make -j.
+PYTHON_EXE ?= python3
+DRC_SEEDS  ?= $(shell seq 2 20)
+DRC_DRAWS   = $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_ROOT)/drc_irc_asap7_seed$(seed).log)
+
+$(SIGNOFF_ROOT)/drc_irc_asap7_seed%.log: build/pnr/irc_asap7/final.gds
+	@mkdir -p $(SIGNOFF_ROOT)
+	$(SIGNOFF_TOOL) run signoff/irc_asap7.toml --only drc --seed $* --out $(SIGNOFF_ROOT)/drc_irc_asap7_seed$* > $@.run 2>&1 || true
+	@grep '^[A-Z/]* *drc ' $@.run | sed 's/^/seed $*: /'
+	@grep -q '^PASS  drc ' $@.run && mv $@.run $@
+
+.PHONY: drc-draws
+drc-draws: $(DRC_DRAWS)
+	$(PYTHON_EXE) scripts/drc_windows.py 89.424 134.190 9 14 $(SIGNOFF_ROOT)/irc_asap7/drc \
+	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_ROOT)/drc_irc_asap7_seed$(seed)/drc)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

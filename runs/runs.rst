@@ -102,6 +102,7 @@ the following table by title.
    Runs 17 and 20: whole sign-off runs of every level         The whole sign-off runs of every level
    Clean rebuild: scan length and pair budget checks          Checks of the scan chains and pair budgets, and a rebuild from a clean checkout
    Block sign-off with the symbol latency check               The symbol latency check, the blocks' sign-off again, routed netlists' equivalence
+   DRC windows on ASAP7 and density on IHP                    Every ASAP7 block window drawn, and the IHP block's density without fill
    =========================================================  ===============================================================================
 
 2. Final layouts
@@ -172,4 +173,7 @@ figures. Two more draws of the ASAP7 DRC windows at each level passed. The
 record *Clean rebuild: scan length and pair budget checks* gives both. The
 blocks' whole runs were repeated at commit ``3c6a4c7`` with the testbench's
 symbol latency check, and passed with the same figures (record *Block
-sign-off with the symbol latency check*).
+sign-off with the symbol latency check*). Draws of the ASAP7 block's DRC windows
+with seeds 2 to 20 reached all 126 windows and passed, and the IHP block's
+density without fill was measured (record *DRC windows on ASAP7 and density
+on IHP*).
