@@ -54,15 +54,10 @@ four-state simulator. The mutant, put into a copy of the RTL, fails 8 of the
    BENCH FAIL case workload: symbol 0 offered 15 cycles after its last sample at edge 417, expected 14
 
 The guard was seen to fail with the slots of the last phase held 5 cycles
-apart. Both routed netlists of run 17 are equivalent to the RTL::
-
-   equivalence of irc_asap7: build/pnr/irc_asap7/final.v
-   Verdict: EQUIVALENT (exit 0) [...] instances dropped: 0 in the golden, 46938 in the candidate
-   equivalence of irc_ihp: build/pnr/irc_ihp/final.v
-   Verdict: EQUIVALENT (exit 0) [...] instances dropped: 0 in the golden, 178612 in the candidate
-
-The dropped instances are the fill, decap and tap cells, which have no
-output.
+apart. Both routed netlists of run 17 are equivalent to the RTL. The job
+dropped 46,938 instances of the ASAP7 netlist and 178,612 of the IHP
+netlist, the fill, decap and tap cells, which have no output (Tools, section
+4 Equivalence).
 
 Both blocks' whole sign-off runs were repeated on the layouts of run 17 at
 commit ``3c6a4c7``, which holds the new testbench. The results are given in
@@ -88,6 +83,12 @@ figures matched ``runs/signoff.csv``. In both runs the ``busy`` mutant of the
 weight solver's setup decode was proved equivalent. The earlier IHP run had
 counted it as a survivor, because its proof did not finish, and the earlier
 ASAP7 run had set one control mutant aside.
+
+``make signoff`` then ran in a fresh clone of commit ``cd74e35`` with an
+empty build folder, from 18:36 to 19:40 UTC. It rebuilt the four layouts
+byte for byte, passed every own check and both equivalence jobs, and ended
+all four levels in SIGNOFF PASS with the recorded figures, apart from the
+simulator's time (``runs/signoff/make_signoff.txt``).
 
 The pair's testbench and its sign-off runs are unchanged, and the pair's
 single run does not check the latency. The spacing mutant can still survive

@@ -169,7 +169,8 @@ its boundary, and its power counts each block with the power of its own run.
 
 ``make signoff`` from a clean checkout of commit ``3155fad`` rebuilt all four
 layouts byte for byte and ended every level in SIGNOFF PASS with the same
-figures. Two more draws of the ASAP7 DRC windows at each level passed. The
+figures, and so did a clean checkout of commit ``cd74e35``, which holds the
+symbol latency check and the routed netlists' equivalence. Two more draws of the ASAP7 DRC windows at each level passed. The
 record *Clean rebuild: scan length and pair budget checks* gives both. The
 blocks' whole runs were repeated at commit ``3c6a4c7`` with the testbench's
 symbol latency check, and passed with the same figures (record *Block
