@@ -307,6 +307,7 @@ module loches_irc_pair_tb;
   int sym_last      [2];
   int ready_random  [2];
   bit branch_fire   [2][2];
+  int sample_edge   [2][2][MAX_SAMPLES];
 
   // Instance i sends branch b's sample k in slot k, and lag[i] extra fillers
   // ahead of branch 1, so its marker is that many samples late.
@@ -326,6 +327,11 @@ module loches_irc_pair_tb;
       end
       slot_count[unit] = 0;
       slot_timer[unit] = 0;
+      for (int branch = 0; branch < 2; branch++) begin
+        for (int index = 0; index < MAX_SAMPLES; index++) begin
+          sample_edge[unit][branch][index] = -1;
+        end
+      end
     end
     forever begin
       @(negedge clk);
@@ -341,6 +347,7 @@ module loches_irc_pair_tb;
           pre = (branch == 1) ? stream_lag[unit] : 0;
           if (branch_fire[unit][branch]) begin
             if (stream_pos[unit][branch] >= pre) begin
+              sample_edge[unit][branch][stream_pos[unit][branch] - pre] = edge_count;
               stream_sent[unit][branch]++;
             end
             stream_pos[unit][branch]++;
@@ -369,17 +376,62 @@ module loches_irc_pair_tb;
     end
   end
 
+  // A symbol that may have waited for the spacing or for room in the output
+  // FIFO is skipped. It cannot have waited when the symbol before it was taken
+  // at most 7 edges after its last sample, the fourth before it at most 2, and
+  // both branches delivered its first sample at least 2 edges before its last.
+  localparam int SYM_LATENCY = 14;
+  localparam int ENDLESS     = 1 << 30;
+
+  int take_edge       [2][4];
+  int latency_checked [2];
+
+  function automatic int later_edge(int unit, int sample);
+    if (sample_edge[unit][0][sample] > sample_edge[unit][1][sample]) begin
+      return sample_edge[unit][0][sample];
+    end
+    return sample_edge[unit][1][sample];
+  endfunction
+
+  task automatic check_latency(input int unit, input int symbol);
+    int first;
+    int last;
+    if (sample_edge[unit][0][2 * symbol + 1] < 0 || sample_edge[unit][1][2 * symbol + 1] < 0) begin
+      fail($sformatf("instance %0d, case %s: symbol %0d offered before its samples were taken", unit,
+                     case_name[unit], symbol));
+    end
+
+    first = later_edge(unit, 2 * symbol);
+    last  = later_edge(unit, 2 * symbol + 1);
+    if (take_edge[unit][0] > last + 7 || take_edge[unit][3] > last + 2 || last < first + 2) begin
+      return;
+    end
+
+    if (edge_count - last != SYM_LATENCY) begin
+      fail($sformatf("instance %0d, case %s: symbol %0d offered %0d cycles after its last sample at edge %0d, expected %0d",
+                     unit, case_name[unit], symbol, edge_count - last, last, SYM_LATENCY));
+    end
+    latency_checked[unit]++;
+  endtask
+
   initial begin : symbol_monitor
     bit          fire [2];
+    bit          held [2];
     logic [31:0] seen [2];
     for (int unit = 0; unit < 2; unit++) begin
-      fire[unit]       = 1'b0;
-      sym_count[unit]  = 0;
-      sym_tready[unit] = 1'b1;
+      fire[unit]            = 1'b0;
+      held[unit]            = 1'b0;
+      sym_count[unit]       = 0;
+      sym_tready[unit]      = 1'b1;
+      latency_checked[unit] = 0;
+      for (int index = 0; index < 4; index++) begin
+        take_edge[unit][index] = -ENDLESS;
+      end
     end
     forever begin
       @(negedge clk);
       for (int unit = 0; unit < 2; unit++) begin
+        // transfer at the last edge
         if (fire[unit]) begin
           if (sym_count[unit] >= case_symbols[unit]) begin
             fail($sformatf("instance %0d: extra symbol %h", unit, seen[unit]));
@@ -393,9 +445,21 @@ module loches_irc_pair_tb;
           end
           sym_last[unit] = edge_count;
           sym_count[unit]++;
+          for (int index = 3; index > 0; index--) begin
+            take_edge[unit][index] = take_edge[unit][index - 1];
+          end
+          take_edge[unit][0] = edge_count;
         end
+
+        // issue latency of a newly offered symbol
+        if (sym_tvalid[unit] === 1'b1 && !held[unit] && sym_count[unit] < case_symbols[unit]) begin
+          check_latency(unit, sym_count[unit]);
+        end
+
+        // ready
         sym_tready[unit] = (ready_random[unit] == 0) ? 1'b1 : ($urandom_range(0, 99) < ready_random[unit]);
         fire[unit]       = (sym_tvalid[unit] === 1'b1) && sym_tready[unit];
+        held[unit]       = (sym_tvalid[unit] === 1'b1) && !sym_tready[unit];
         seen[unit]       = sym_tdata[unit];
       end
     end
@@ -570,8 +634,12 @@ module loches_irc_pair_tb;
       fail($sformatf("instance %0d: FLOOR_HIT %b, expected %b", unit, value[STATUS_FLOOR_HIT],
                      case_floor_hit[unit][0]));
     end
-    $display("instance %0d, case %s: %0d symbols and %0d weight sets matched", unit, case_name[unit],
-             sym_count[unit], solves_seen);
+    if (latency_checked[unit] == 0) begin
+      fail($sformatf("instance %0d, case %s: no symbol met the conditions of the latency check", unit,
+                     case_name[unit]));
+    end
+    $display("instance %0d, case %s: %0d symbols and %0d weight sets matched, %0d symbol latencies checked", unit,
+             case_name[unit], sym_count[unit], solves_seen, latency_checked[unit]);
   endtask
 
   // ==========================================================================

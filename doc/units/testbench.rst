@@ -277,6 +277,16 @@ sets and final counters are compared with their cases, and the pass-through
 must have a latency of exactly two cycles in every cycle. The run prints
 ``FIGURE symbol_cycles`` of ``u_irc0``.
 
+Each instance's symbols are also held to the latency rule of section 1.5, and
+the summary line of each instance gives the number of symbols checked. The run
+fails if an instance has no symbol that meets the conditions. With the default
+cases all 7,680 symbols of ``u_irc0`` are checked and 1,902 of the 3,200
+symbols of ``u_irc1``. Each of the others follows a symbol that was taken
+after its edge E + 7, which the random ``sym_tready`` of ``u_irc1`` causes.
+Since the samples come every 4 cycles, only the first symbol of each instance
+follows an idle time, so the pair run alone does not catch the spacing mutant
+of section 4.2.
+
 3 Running
 =========
 
