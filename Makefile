@@ -201,23 +201,33 @@ equiv-final:
 	$(MAKE) equiv-irc_asap7 EQUIV_NETLIST_irc_asap7=build/pnr/irc_asap7/final.v
 	$(MAKE) equiv-irc_ihp EQUIV_NETLIST_irc_ihp=build/pnr/irc_ihp/final.v
 
-# More draws of the ASAP7 block's DRC windows, which sign-off checks on a
-# draw of 36 of 126, and the windows that all draws reached together. Draws
-# run side by side with make -j.
-PYTHON_EXE ?= python3
-DRC_SEEDS  ?= $(shell seq 2 20)
-DRC_DRAWS   = $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_ROOT)/drc_irc_asap7_seed$(seed).log)
+# More draws of the ASAP7 DRC windows, which sign-off checks on a draw of a
+# fifth (36 of the block's 126, 57 of the pair's 285), and the windows that
+# all draws of a level reached together. Each draw takes THREADS cores, and
+# draws run side by side with make -j.
+PYTHON_EXE     ?= python3
+DRC_SEEDS      ?= $(shell seq 2 20)
+PAIR_DRC_SEEDS ?= $(shell seq 2 40)
 
-$(SIGNOFF_ROOT)/drc_irc_asap7_seed%.log: build/pnr/irc_asap7/final.gds
+# configuration, seeds, die width and height, window columns and rows
+define drc_draw_rules
+$(SIGNOFF_ROOT)/drc_$(1)_seed%.log: build/pnr/$(1)/final.gds
 	@mkdir -p $(SIGNOFF_ROOT)
-	$(SIGNOFF_TOOL) run signoff/irc_asap7.toml --only drc --seed $* --out $(SIGNOFF_ROOT)/drc_irc_asap7_seed$* > $@.run 2>&1 || true
-	@grep '^[A-Z/]* *drc ' $@.run | sed 's/^/seed $*: /'
-	@grep -q '^PASS  drc ' $@.run && mv $@.run $@
+	$(SIGNOFF_TOOL) run signoff/$(1).toml --only drc --seed $$* -j $(THREADS) --out $(SIGNOFF_ROOT)/drc_$(1)_seed$$* > $$@.run 2>&1 || true
+	@grep '^[A-Z/]* *drc ' $$@.run | sed 's/^/$(1) seed $$*: /'
+	@grep -q '^PASS  drc ' $$@.run && mv $$@.run $$@
+
+.PHONY: drc-draws-$(1)
+drc-draws-$(1): $(foreach seed,$(2),$(SIGNOFF_ROOT)/drc_$(1)_seed$(seed).log)
+	$(PYTHON_EXE) scripts/drc_windows.py $(3) $(4) $(5) $(6) $(SIGNOFF_ROOT)/$(1)/drc \
+	    $(foreach seed,$(2),$(SIGNOFF_ROOT)/drc_$(1)_seed$(seed)/drc)
+endef
+
+$(eval $(call drc_draw_rules,irc_asap7,$(DRC_SEEDS),89.424,134.190,9,14))
+$(eval $(call drc_draw_rules,pair_asap7,$(PAIR_DRC_SEEDS),189.216,144.942,19,15))
 
 .PHONY: drc-draws
-drc-draws: $(DRC_DRAWS)
-	$(PYTHON_EXE) scripts/drc_windows.py 89.424 134.190 9 14 $(SIGNOFF_ROOT)/irc_asap7/drc \
-	    $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_ROOT)/drc_irc_asap7_seed$(seed)/drc)
+drc-draws: drc-draws-irc_asap7 drc-draws-pair_asap7
 
 # ----------------------------------------------------------------------------
 # Continuous integration
