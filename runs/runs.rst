@@ -103,6 +103,7 @@ the following table by title.
    Clean rebuild: scan length and pair budget checks          Checks of the scan chains and pair budgets, and a rebuild from a clean checkout
    Block sign-off with the symbol latency check               The symbol latency check, the blocks' sign-off again, routed netlists' equivalence
    DRC windows on ASAP7 and density on IHP                    Every ASAP7 block window drawn, and the IHP block's density without fill
+   Pair sign-off with the latency check and DRC windows       The pair testbench's latency check, the pairs' sign-off again, the pair's DRC windows
    =========================================================  ===============================================================================
 
 2. Final layouts
