@@ -15,7 +15,7 @@ testbench compared data, order and the pass-through, but not the symbol
 latency that the interface specification gives, so a fault that delays a
 symbol inside an instance could pass it. On ASAP7 sign-off runs the DRC deck
 on a draw of 57 of the pair's 285 windows of about 10 um, and only the
-default draw and seeds 2 and 3 had run.
+default draw and seeds 2 and 3 had run, which reached 119 windows.
 
 2. Pair latency check
 =====================
@@ -69,16 +69,34 @@ and ``runs/signoff/pair_ihp.txt``.
 =====================
 
 ``make drc-draws`` now runs more draws of the pair as well as of the block,
-each on four cores, three side by side (``make -j3 drc-draws THREADS=4``).
-At this commit seeds 2 to 17 had run on the pair of run 20. Each passed with
-no marker outside the rules that stock blocks break too, which held 30,673
-to 35,433 markers a draw. ``scripts/drc_windows.py`` over the whole run's
-default draw and these seeds gives::
+each on four cores. Seeds 2 to 5 ran first on all cores, four side by side,
+which loaded the machine about four times over, and seeds 6 to 40 then ran
+three side by side with ``make -j3 drc-draws-pair_asap7 THREADS=4``, in 12 to
+17 minutes a draw, from 21:10 to 23:53 UTC. Every draw passed with no marker
+outside the rules that stock blocks break too, which held 30,671 to 35,433
+markers a draw. ``scripts/drc_windows.py`` over the whole run's default draw
+and seeds 2 to 40 gives::
 
-   269 of 285 windows reached by 17 draws
+   285 of 285 windows reached by 40 draws
+   WINDOWS PASS
 
-The draws up to seed 40 were still running, and this section is completed
-with their result.
+The following table gives the windows reached as the draws were added.
+
+.. table:: Pair windows reached
+
+   ===========================  ==========
+   Draws                        Windows
+   ===========================  ==========
+   Default                      57
+   Default and seeds 2 and 3    119
+   Default and seeds 2 to 10    230
+   Default and seeds 2 to 20    275
+   Default and seeds 2 to 25    284
+   Default and seeds 2 to 34    285
+   ===========================  ==========
+
+The last window was first reached by seed 34, so ``make drc-draws`` keeps
+seeds 2 to 40 for the pair. The draws are in ``runs/signoff/drc_draws.txt``.
 
 4. Not checked
 ==============

@@ -171,11 +171,15 @@ its boundary, and its power counts each block with the power of its own run.
 ``make signoff`` from a clean checkout of commit ``3155fad`` rebuilt all four
 layouts byte for byte and ended every level in SIGNOFF PASS with the same
 figures, and so did a clean checkout of commit ``cd74e35``, which holds the
-symbol latency check and the routed netlists' equivalence. Two more draws of the ASAP7 DRC windows at each level passed. The
+symbol latency check and the routed netlists' equivalence. Two more draws of
+the ASAP7 DRC windows at each level passed. The
 record *Clean rebuild: scan length and pair budget checks* gives both. The
 blocks' whole runs were repeated at commit ``3c6a4c7`` with the testbench's
 symbol latency check, and passed with the same figures (record *Block
 sign-off with the symbol latency check*). Draws of the ASAP7 block's DRC windows
 with seeds 2 to 20 reached all 126 windows and passed, and the IHP block's
 density without fill was measured (record *DRC windows on ASAP7 and density
-on IHP*).
+on IHP*). The pairs' whole runs were repeated at commit ``56202fd`` with the
+pair testbench's latency check and passed with the same figures, and draws
+of the ASAP7 pair's DRC windows with seeds 2 to 40 reached all 285 windows
+and passed (record *Pair sign-off with the latency check and DRC windows*).
