@@ -221,3 +221,114 @@ severity, its fix and the test or run that covers it.
        slew limit was tried confined and dropped, and the specification
        states each product's size as synthesis and layout give it.
      - Record *Runs 17 and 21 to 29: cell counts and the slew limit*.
+
+2. Release 1.1
+==============
+
+Release 1.1 adds the ERROR_POWER register of the interface specification
+(section 7.5) to the released layouts of both products by a functional ECO,
+with spare cells for later metal-only fixes. The change and its plan were
+reviewed in the same way before the RTL was written. The following table
+lists the cases that the register must survive and the faults found in the ECO
+plan, with the tests and checks that hold them.
+
+.. list-table:: Release 1.1 findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 26
+     - A restart at an opening symbol of index 32 would publish a sum of 32
+       symbols before and 32 after the restart, or a sum across the jump of
+       R to its initial value.
+     - high
+     - A restart clears ERROR_POWER at its own symbol and discards the sum
+       in progress. Only a period that starts at or after the restart
+       symbol is published.
+     - Bench run with a restart at index 32 and at index 0, bit-exact
+       against the model.
+   * - 27
+     - A change to tracking at index 32 switches the reference in
+       mid-period, and a sum that took every term against the pilot would
+       be wrong for half the period.
+     - medium
+     - Each term uses the reference that its own symbol was sliced with, and
+       the period stays complete.
+     - Bench run with a mode change in mid-period, bit-exact against the
+       model.
+   * - 28
+     - A read whose data register loads in the cycle in which the sum is
+       taken could return the low half of one sum and the high half of the
+       next if the register were written over two cycles.
+     - medium
+     - All 32 bits change at one ``clk`` edge. The read returns the old or
+       the new sum, and the order is free.
+     - Bench reads placed on the update edge and on both sides of it.
+   * - 29
+     - A full-scale input gives terms of up to 2.28 x 10^9, and a 32-bit
+       sum wraps after two of them.
+     - high
+     - The sum saturates at 0xFFFFFFFF.
+     - Bench full-scale case, bit-exact against the model.
+   * - 30
+     - With ``sym_tready`` low the output FIFO fills and symbols wait. A
+       sum that sampled the symbol output port would miss or repeat them.
+     - medium
+     - The sum takes each symbol once, as it enters the output FIFO.
+     - Bench back-pressure run, bit-exact against the model, and the pair
+       bench on both instances.
+   * - 31
+     - No free sites: every row gap holds filler or decap cells, and the IHP
+       decap cells carry Activ density (33.5% to 37.0% against 35%).
+     - high
+     - Filler cells are removed by master and the decap cells kept, the
+       removals are listed under the frozen check's exceptions, and density
+       is checked again at the block and the pair.
+     - Sign-off DRC with density rules of the ECO's ``irc_ihp`` and
+       ``pair_ihp``, and the frozen check.
+   * - 32
+     - Spare flops with tied clocks fail the scan count, and IHP's clock
+       leaves are bound by the fanout limit of 8.
+     - medium
+     - Spare cells are combinational only. Added registers are scan flops on
+       the tree, stitched into their band's chain, and added leaf buffers are
+       listed under the frozen check's exceptions.
+     - Scan shift simulation of the ECO's layouts, ``make clocks`` on them,
+       and sign-off's clock slew and fanout.
+   * - 33
+     - A pair rebuilt by the flow reruns placement and repair, and moves the
+       typed arrivals behind its budgets.
+     - medium
+     - Each pair is an ECO on its own routed database, with its budgets in
+       ``eco/`` and its ring under the frozen check.
+     - Sign-off of the ECO's pair configurations with their frozen tables,
+       and ``make budgets`` on the ECO's layouts.
+   * - 34
+     - Equivalence against a fresh synthesis of the patched RTL need not
+       decide points in remapped logic.
+     - high
+     - The reference netlist for equivalence is release 1.0's synthesized
+       netlist with the same cone copy.
+     - Sign-off ``equiv`` of the ECO configurations, every point decided.
+   * - 35
+     - The project's own checks read release 1.0's paths and would keep
+       passing on them.
+     - high
+     - The ECO has its own build folder, release 1.0's databases are its
+       start with their checksums recorded, every check reads the ECO's
+       paths, and CI adds the ECO configurations.
+     - ``make signoff`` from an empty build folder, and CI.
+   * - 36
+     - A smaller IHP outline from area recovery: the 6,661 scan flops take
+       about 425,000 of the die's 896,000 um2, one real multiplier in the
+       solver saves at most about 70,000 um2, the combiner is held by the
+       symbol latency, and a longer solve meets the next snapshot after
+       about 95 cycles. The best die is about 91% of release 1.0's.
+     - low
+     - The plan was withdrawn. The IHP size stands as the specification
+       states it, and release 1.1 is the functional ECO alone.
+     - None needed, since no layout follows the plan.

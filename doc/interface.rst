@@ -603,6 +603,12 @@ including addresses that are not a multiple of 4, read 0 and ignore writes.
      - RO
      - 0
      - Symbols sent on the ``sym`` port
+   * - 0x28
+     - ERROR_POWER
+     - RO
+     - 0
+     - Decision error power of the last complete pilot period (from release
+       1.1, section 7.5)
    * - 0x30 to 0x3C
      - PILOT0 to PILOT3
      - RW
@@ -669,6 +675,87 @@ active and pending weights are cleared for that symbol on, a solve in progress
 is abandoned, and the mode returns to acquisition. Several restart commands
 before one opening symbol give one restart.
 
+7.5 Error power
+---------------
+
+ERROR_POWER measures the quality of the combined signal. It was added in
+release 1.1, and release 1.0 reads 0 at address 0x28 as at any unlisted
+address. For each symbol n the error is e(n) = d(n) - y(n), where y(n) is the
+combined symbol of section 6 and d(n) is the reference that the slicer supplies
+for it (the decided symbol in tracking, the pilot entry in acquisition), both
+in units of one LSB of ``sym_tdata``. The error term of a symbol is
+Re(e)^2 + Im(e)^2, an exact integer. A pilot period is a run of 64 symbols
+with indices 0 to 63, the index being the symbol's position modulo 64 counted
+from the frame marker.
+
+ERROR_POWER holds the sum of the 64 error terms of the last complete pilot
+period as a 32-bit unsigned integer with an LSB of one squared LSB of
+``sym_tdata``. The sum is exact, with no scaling and no rounding, and a sum of
+2^32 or more reads 0xFFFFFFFF. A single term is at most 2,283,798,528 (a
+full-scale y against the opposite pilot level in both parts), so saturation
+needs an RMS error of about 5,800 LSB in each part, which only a combined
+symbol far outside the constellation gives.
+
+The reading at an operating point follows from the mean symbol energy Es of
+the constellation, 64 Es / SNR while the decisions are correct. The levels of
+section 7.3 give the values in the following table, at signal-to-noise ratios
+typical of each order.
+
+.. list-table:: ERROR_POWER at typical operating points
+   :header-rows: 1
+   :widths: 16 20 16 22 26
+
+   * - QAM order
+     - Levels per part
+     - Es
+     - Es/N0
+     - ERROR_POWER
+   * - 4
+     - +-1024
+     - 2,097,152
+     - 10 dB
+     - about 13,400,000
+   * - 16
+     - +-512, +-1536
+     - 2,621,440
+     - 17 dB
+     - about 3,350,000
+   * - 64
+     - +-256 to +-1792
+     - 2,752,512
+     - 23 dB
+     - about 883,000
+   * - 256
+     - +-128 to +-1920
+     - 2,785,280
+     - 29 dB
+     - about 224,000
+
+The ratio 10 log10(64 Es / ERROR_POWER) gives the signal-to-noise ratio in
+decibels, to better than 0.001 dB at every order from 0 dB to 40 dB.
+
+ERROR_POWER changes once a period, in one ``clk`` cycle for all 32 bits, so a
+read returns one period's sum whole. It takes a new sum at the rising edge of
+``clk`` three cycles after the period's last symbol (index 63) is written into
+the output FIFO. For a symbol that has waited for neither the spacing nor the
+FIFO (section 6) that write is at edge E + 13 and ERROR_POWER changes at edge
+E + 16. A symbol that waits is written into the FIFO at the edge before the one
+after which it is offered, or earlier when other symbols are ahead of it in the
+FIFO, so ERROR_POWER changes at the latest two cycles after symbol 63 is first
+offered.
+
+ERROR_POWER reads 0 after a core reset and from the first cycle of a register
+read after ``rst_n`` falls, as the other core state does (section 3.3). A
+restart, by a command or by a core reset, takes effect at an opening symbol
+(section 7.4). At that symbol ERROR_POWER becomes 0, at the edge at which that
+symbol's own sum would be taken, and the sum in progress is discarded. A period
+that starts at or after the restart symbol counts, so a restart at a symbol of
+index 0 gives a new sum 64 symbols later and a restart at index 32 gives one 96
+symbols later. A change of the mode or the QAM order in mid-period leaves the
+period complete, and each term uses the reference that its own symbol was
+sliced with. Symbols that wait for room in the output FIFO enter the sum once
+each, in order, like every other symbol.
+
 8. Requests that meet
 =====================
 
@@ -723,6 +810,13 @@ a testbench must accept either.
    * - A read of a counter in the cycle of its increment
      - The order is free. The read returns the value before or after the
        increment.
+   * - A read of ERROR_POWER in the cycle in which it takes a new sum
+     - The order is free. The read returns the old or the new sum, never a
+       mix of the two.
+   * - A restart or a change of mode in the middle of a pilot period
+     - A restart discards the period and ERROR_POWER reads 0 until the next
+       complete period. A change of mode or QAM order keeps the period, and
+       each symbol's term uses its own reference.
 
 9. Pair level
 =============
