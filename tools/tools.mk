@@ -29,11 +29,16 @@ KIT_LEFS_ihp   = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.le
 # Configurations
 # ----------------------------------------------------------------------------
 
-# A configuration is BLOCK_KIT, with designs/BLOCK_KIT.json and signoff/BLOCK_KIT.toml
+# A configuration is BLOCK_KIT, with designs/BLOCK_KIT.json and signoff/BLOCK_KIT.toml.
+# Release 1.1's ECO is BLOCK_KIT_eco, with its design file in eco/designs and
+# its results under ECO_ROOT.
+ECO_ROOT      ?= build/eco
 config_block   = $(word 1,$(subst _, ,$(1)))
 config_kit     = $(word 2,$(subst _, ,$(1)))
 config_top     = $(if $(filter pair,$(call config_block,$(1))),loches_irc_pair,loches_irc)
-json_list      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' designs/$(1).json $(2))
+config_eco     = $(filter %_eco,$(1))
+design_file    = $(if $(call config_eco,$(1)),eco/designs/$(1).json,designs/$(1).json)
+json_list      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(call design_file,$(1)) $(2))
 config_files   = $(call json_list,$(1),files)
 config_defines = $(call json_list,$(1),defines)
 config_boxes   = $(if $(filter pair,$(call config_block,$(1))),loches_irc)
@@ -43,26 +48,29 @@ SYNTH_ROOT   ?= build/synth
 EQUIV_ROOT   ?= build/eqcheck
 SIGNOFF_ROOT ?= build/signoff
 
+synth_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth/$(patsubst %_eco,%,$(1)),$(SYNTH_ROOT)/$(1))
+equiv_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/eqcheck/$(patsubst %_eco,%,$(1)),$(EQUIV_ROOT)/$(1))
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 # config
 define synth_rules
-$(SYNTH_ROOT)/$(1)/$(call config_top,$(1)).v: tools/synth.tcl designs/$(1).json \
+$(call synth_dir,$(1))/$(call config_top,$(1)).v: tools/synth.tcl $(call design_file,$(1)) \
         $(call config_files,$(1)) $(wildcard constraints/*.sdc)
-	@mkdir -p $(SYNTH_ROOT)/$(1)
+	@mkdir -p $(call synth_dir,$(1))
 	@echo "synthesis of $(1)"
 	@$(SYNTH_TOOL) tools/synth.tcl -kit $(call config_kit,$(1)) -top $(call config_top,$(1)) \
-	    -out $(SYNTH_ROOT)/$(1) -threads $(THREADS) -sdc constraints/$(call config_block,$(1))_flow.sdc \
+	    -out $(call synth_dir,$(1)) -threads $(THREADS) -sdc constraints/$(call config_block,$(1))_flow.sdc \
 	    $(addprefix -liberty ,$(KIT_LIBS_$(call config_kit,$(1)))) \
 	    $(addprefix -lef ,$(KIT_LEFS_$(call config_kit,$(1)))) \
 	    $(addprefix -define ,$(call config_defines,$(1))) \
 	    $(addprefix -blackbox ,$(call config_boxes,$(1))) \
-	    -- $(call config_files,$(1)) > $(SYNTH_ROOT)/$(1)/synth.log 2>&1 \
-	    || (tail -30 $(SYNTH_ROOT)/$(1)/synth.log; exit 1)
-	@grep 'FLOW-040' $(SYNTH_ROOT)/$(1)/synth.log
-	@cat $(SYNTH_ROOT)/$(1)/counts.txt
+	    -- $(call config_files,$(1)) > $(call synth_dir,$(1))/synth.log 2>&1 \
+	    || (tail -30 $(call synth_dir,$(1))/synth.log; exit 1)
+	@grep 'FLOW-040' $(call synth_dir,$(1))/synth.log
+	@cat $(call synth_dir,$(1))/counts.txt
 endef
 
 # ----------------------------------------------------------------------------
@@ -76,27 +84,27 @@ define equiv_rules
 .PHONY: equiv-$(1)
 equiv-$(1): $(2)
 	@echo "equivalence of $(1): $(2)"
-	@rm -rf $(EQUIV_ROOT)/$(1)
-	@mkdir -p $(EQUIV_ROOT)/$(1)/in
+	@rm -rf $(call equiv_dir,$(1))
+	@mkdir -p $(call equiv_dir,$(1))/in
 	@$(SYNTH_TOOL) ref --top $(call config_top,$(1)) $(addprefix --lib ,$(KIT_LIBS_$(call config_kit,$(1)))) \
 	    $(addprefix -D ,$(call config_defines,$(1))) $(addprefix --blackbox ,$(call config_boxes,$(1))) \
 	    $(addprefix --remove-port ,$(call scan_outputs,$(1))) \
-	    --findings $(EQUIV_ROOT)/$(1)/in/findings.txt -o $(EQUIV_ROOT)/$(1)/in/reference.v \
-	    $(call config_files,$(1)) > $(EQUIV_ROOT)/$(1)/ref.log 2>&1 || (tail -20 $(EQUIV_ROOT)/$(1)/ref.log; exit 1)
+	    --findings $(call equiv_dir,$(1))/in/findings.txt -o $(call equiv_dir,$(1))/in/reference.v \
+	    $(call config_files,$(1)) > $(call equiv_dir,$(1))/ref.log 2>&1 || (tail -20 $(call equiv_dir,$(1))/ref.log; exit 1)
 	@python3 tools/strip_ports.py --top $(call config_top,$(1)) $(addprefix --port ,$(call scan_outputs,$(1))) \
-	    $(2) $(EQUIV_ROOT)/$(1)/in/netlist.v
-	@cp -r $(SYNTH_ROOT)/$(1)/stages $(EQUIV_ROOT)/$(1)/in/stages
+	    $(2) $(call equiv_dir,$(1))/in/netlist.v
+	@cp -r $(call synth_dir,$(1))/stages $(call equiv_dir,$(1))/in/stages
 	@for library in $(KIT_LIBS_$(call config_kit,$(1))); do \
 	    case $$$$library in *.gz) zcat $$$$library ;; *) cat $$$$library ;; esac \
-	        > $(EQUIV_ROOT)/$(1)/in/$$$$(basename $$$$library .gz); done
-	@if grep -q '^x ' $(EQUIV_ROOT)/$(1)/in/findings.txt; then echo dont_care; else echo free; fi \
-	    > $(EQUIV_ROOT)/$(1)/golden_x.txt
-	@grep '^x ' $(EQUIV_ROOT)/$(1)/in/findings.txt | sed 's/^/note: the RTL holds an x, so any value passes there: /' || true
+	        > $(call equiv_dir,$(1))/in/$$$$(basename $$$$library .gz); done
+	@if grep -q '^x ' $(call equiv_dir,$(1))/in/findings.txt; then echo dont_care; else echo free; fi \
+	    > $(call equiv_dir,$(1))/golden_x.txt
+	@grep '^x ' $(call equiv_dir,$(1))/in/findings.txt | sed 's/^/note: the RTL holds an x, so any value passes there: /' || true
 	@sed -e 's|@TOP@|$(call config_top,$(1))|' -e 's|@THREADS@|$(THREADS)|' \
-	    -e "s|@GOLDEN_X@|$$$$(cat $(EQUIV_ROOT)/$(1)/golden_x.txt)|" \
-	    -e "s|@LIBRARIES@|$$$$(cd $(EQUIV_ROOT)/$(1) && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)|" \
-	    tools/eqcheck.yaml > $(EQUIV_ROOT)/$(1)/job.yaml
-	@cd $$$$(realpath $(EQUIV_ROOT)/$(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+	    -e "s|@GOLDEN_X@|$$$$(cat $(call equiv_dir,$(1))/golden_x.txt)|" \
+	    -e "s|@LIBRARIES@|$$$$(cd $(call equiv_dir,$(1)) && ls in/*.lib | sed "s/.*/'&'/" | paste -sd, -)|" \
+	    tools/eqcheck.yaml > $(call equiv_dir,$(1))/job.yaml
+	@cd $$$$(realpath $(call equiv_dir,$(1))) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 	    status=$$$$?; tail -5 run.log; exit $$$$status
 endef
 
@@ -107,6 +115,8 @@ endef
 # The pair's RTL is the block's, so its coverage and mutants are measured at the block alone
 CI_CHECKS_irc  = lock,design,bench,coverage,mutants
 CI_CHECKS_pair = lock,design,bench
+CI_CHECKS_eco  = lock,design,bench
+ci_checks      = $(CI_CHECKS_$(if $(call config_eco,$(1)),eco,$(call config_block,$(1))))
 
 # config, input of the early run
 define signoff_rules
@@ -118,7 +128,7 @@ signoff-$(1):
 	$(SIGNOFF_TOOL) run signoff/$(1).toml
 
 ci-$(1):
-	$(SIGNOFF_TOOL) run signoff/$(1).toml --only $(CI_CHECKS_$(call config_block,$(1))) --out $(SIGNOFF_ROOT)/$(1).ci
+	$(SIGNOFF_TOOL) run signoff/$(1).toml --only $(call ci_checks,$(1)) --out $(SIGNOFF_ROOT)/$(1).ci
 endef
 
 # ----------------------------------------------------------------------------
