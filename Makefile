@@ -44,21 +44,21 @@ cases:
 
 BENCH_CONFIG ?= irc_asap7
 BENCH_DIR     = build/bench/$(BENCH_CONFIG)
-BENCH_TOP     = $(shell python3 -c 'import json; print(json.load(open("designs/$(BENCH_CONFIG).json"))["bench"]["top"])')
-BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(BENCH_CONFIG).json"))["bench"]["files"]))')
+BENCH_TOP     = $(shell python3 -c 'import json; print(json.load(open("$(call design_file,$(BENCH_CONFIG))"))["bench"]["top"])')
+BENCH_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_file,$(BENCH_CONFIG))"))["bench"]["files"]))')
 # The quick bench takes the clock gate's own latch model in place of the kit
 # cell, whose model the simulator cannot read on IHP. Sign-off's bench run
 # builds the kit cells.
-BENCH_PERIOD  = $(shell python3 -c 'import json; print(json.load(open("designs/$(BENCH_CONFIG).json"))["clocks"][0]["period_ns"])')
+BENCH_PERIOD  = $(shell python3 -c 'import json; print(json.load(open("$(call design_file,$(BENCH_CONFIG))"))["clocks"][0]["period_ns"])')
 
-$(BENCH_DIR)/bench: $(BENCH_FILES) designs/$(BENCH_CONFIG).json
+$(BENCH_DIR)/bench: $(BENCH_FILES) $(call design_file,$(BENCH_CONFIG))
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) \
 	    $(addprefix -D,$(filter-out IRC_ASAP7 IRC_IHP,$(call config_defines,$(BENCH_CONFIG)))) -Mdir $(BENCH_DIR) -o bench \
 	    $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)
 
 bench: $(BENCH_DIR)/bench
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/$(BENCH_CONFIG).json"))["bench"]["plusargs"]))' \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(call design_file,$(BENCH_CONFIG))"))["bench"]["plusargs"]))' \
 	    | while read -r plusargs; do \
 	        name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
 	        $(BENCH_DIR)/bench $$plusargs +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
@@ -142,15 +142,16 @@ counts:
 # and timed in the functional mode at both corners, against the same without
 # fill (scripts/fill_timing.tcl); first a plate over one net shows that the
 # extractor counts such wires. The layout is built first where it is stale.
-FILL_TIMING_DIR = build/pnr/irc_ihp/fill_timing
-FILL_TIMING_ENV = KIT=ihp BLOCK=irc TOP=loches_irc THREADS=$(THREADS) PNR_DIR=build/pnr/irc_ihp \
+FILL_BLOCK     ?= build/pnr/irc_ihp
+FILL_TIMING_DIR = $(FILL_BLOCK)/fill_timing
+FILL_TIMING_ENV = KIT=ihp BLOCK=irc TOP=loches_irc THREADS=$(THREADS) PNR_DIR=$(FILL_BLOCK) \
                   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SDC=constraints/irc_func.sdc IRC_KIT=ihp
 
 .PHONY: fill-timing
 fill-timing:
-	$(MAKE) pnr-fill KIT=ihp BLOCK=irc
+	$(MAKE) pnr-fill KIT=ihp BLOCK=irc PNR_DIR=$(FILL_BLOCK)
 	@mkdir -p $(FILL_TIMING_DIR)
-	klayout -b -r scripts/fill_rects.py -rd gds=build/pnr/irc_ihp/final.gds -rd out=$(FILL_TIMING_DIR)/fill_rects.txt
+	klayout -b -r scripts/fill_rects.py -rd gds=$(FILL_BLOCK)/final.gds -rd out=$(FILL_TIMING_DIR)/fill_rects.txt
 	$(FILL_TIMING_ENV) FILL_PROBE=1 FILL_RECTS= FILL_OUT=$(FILL_TIMING_DIR)/probe \
 	    $(PNR_RUN) scripts/fill_timing.tcl > $(FILL_TIMING_DIR)/probe.log 2>&1 || (tail -20 $(FILL_TIMING_DIR)/probe.log; exit 1)
 	$(FILL_TIMING_ENV) FILL_RECTS= FILL_OUT=$(FILL_TIMING_DIR)/nofill \
@@ -195,8 +196,9 @@ budgets-write:
 # The layouts are read as they stand and never rebuilt from here, so the
 # sessions, a few seconds each, run on every call.
 FLAT_MODE   ?= func
-FLAT_DIR     = build/flat/$(KIT)/$(FLAT_MODE)
-FLAT_PAIR    = build/pnr/pair_$(KIT)
+FLAT_ROOT   ?= build/flat
+FLAT_DIR     = $(FLAT_ROOT)/$(KIT)/$(FLAT_MODE)
+FLAT_PAIR   ?= build/pnr/pair_$(KIT)
 FLAT_CORNERS = slow typical fast
 FLAT_THREADS = 4
 
@@ -227,7 +229,8 @@ flat-asap7 flat-ihp: flat-%:
 # views at every corner. CLOCKS_APART delays reg_clk at the pair's port, in
 # the kit's time unit, to show the check failing.
 CLOCKS_APART ?= 0
-PINS_DIR      = build/clock_pins/$(KIT)
+PINS_ROOT    ?= build/clock_pins
+PINS_DIR      = $(PINS_ROOT)/$(KIT)
 
 .PHONY: clock-pins clock-pins-asap7 clock-pins-ihp
 clock-pins:
@@ -296,6 +299,49 @@ $(eval $(call drc_draw_rules,pair_asap7,$(PAIR_DRC_SEEDS),189.216,144.942,19,15)
 
 .PHONY: drc-draws
 drc-draws: drc-draws-irc_asap7 drc-draws-pair_asap7
+
+# ----------------------------------------------------------------------------
+# Release 1.1: the error power ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.0's sources stay as they are. The ECO applies the patches in
+# eco/patches to a copy of them, in order, and generates the copy's test
+# cases with the patched model.
+ECO_SRC     = $(ECO_ROOT)/src
+ECO_STAMP   = $(ECO_SRC)/applied.txt
+ECO_PATCHES = $(sort $(wildcard eco/patches/*.patch))
+ECO_COPIED  = rtl model tb tests designs
+ECO_BLOCKS  = irc_asap7_eco irc_ihp_eco
+
+$(ECO_STAMP): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*')
+	@test -n "$(ECO_PATCHES)" || (echo "no patches in eco/patches"; exit 1)
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(abspath $(ECO_PATCHES)); do \
+	    echo "applying $$(basename $$patch)"; \
+	    patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_SRC)/gen_cases.log 2>&1 || (tail -20 $(ECO_SRC)/gen_cases.log; exit 1)
+	sha256sum $(ECO_PATCHES) > $@
+
+$(ECO_SRC)/%: $(ECO_STAMP) ;
+
+.PHONY: eco-src eco-checksums eco-start
+eco-src: $(ECO_STAMP)
+
+# Release 1.0's routed databases are the ECO's start. Their checksums were
+# recorded once, and every ECO run checks them first.
+eco-checksums:
+	@(echo "# Release 1.0's routed databases, the ECO's start; written by make eco-checksums"; \
+	  cd build/pnr && sha256sum $(foreach level,irc pair,$(foreach kit,$(KITS),$(foreach file,odb def v gds,$(level)_$(kit)/final.$(file))))) \
+	    > eco/release_1.0.sha256
+
+eco-start:
+	cd build/pnr && sha256sum --check --strict $(abspath eco/release_1.0.sha256)
+
+# Synthesis of the patched RTL, from which the ECO copies its cones
+$(foreach config,$(ECO_BLOCKS),$(eval $(call synth_rules,$(config))))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

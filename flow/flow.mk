@@ -106,7 +106,8 @@ pnr-views: $(PNR_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(T
 # The views handed to chip integration, one folder a product, each file
 # named by product and corner or mode, with a manifest of sizes and checksums
 PRODUCT     = $(TOP)_$(KIT)
-HANDOFF_DIR = build/handoff/$(PRODUCT)
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_DIR  = $(HANDOFF_ROOT)/$(PRODUCT)
 
 .PHONY: pnr-handoff
 pnr-handoff: pnr-views $(PNR_DIR)/final.gds
