@@ -343,6 +343,42 @@ eco-start:
 # Synthesis of the patched RTL, from which the ECO copies its cones
 $(foreach config,$(ECO_BLOCKS),$(eval $(call synth_rules,$(config))))
 
+# Cones of the changed registers, copied from the patched synthesis into
+# release 1.0's synthesized netlist, which becomes the ECO's reference for
+# equivalence, and as a patch for the routed database
+ECO_CONES = $(ECO_ROOT)/cones
+
+define eco_cone_rule
+$(ECO_CONES)/irc_$(1)/patch.json $(ECO_CONES)/irc_$(1)/loches_irc.v &: scripts/eco_cones.py \
+        $(SYNTH_ROOT)/irc_$(1)/loches_irc.v $(ECO_ROOT)/synth/irc_$(1)/loches_irc.v
+	@mkdir -p $(ECO_CONES)/irc_$(1)
+	python3 scripts/eco_cones.py --kit $(1) --release $(SYNTH_ROOT)/irc_$(1)/loches_irc.v \
+	    --patched $(ECO_ROOT)/synth/irc_$(1)/loches_irc.v $(addprefix --liberty ,$(KIT_LIBS_$(1))) \
+	    --patch-json $(ECO_CONES)/irc_$(1)/patch.json --netlist $(ECO_CONES)/irc_$(1)/loches_irc.v \
+	    --report $(ECO_CONES)/irc_$(1)/cones.txt > $(ECO_CONES)/irc_$(1)/cones.log 2>&1 \
+	    || (tail -20 $(ECO_CONES)/irc_$(1)/cones.log; exit 1)
+	@tail -3 $(ECO_CONES)/irc_$(1)/cones.log
+endef
+$(foreach kit,$(KITS),$(eval $(call eco_cone_rule,$(kit))))
+
+.PHONY: eco-cones eco-constraints
+eco-cones: $(foreach kit,$(KITS),$(ECO_CONES)/irc_$(kit)/patch.json)
+
+# The pair's constraints with the ECO's own arrival tables
+ECO_SDC = $(ECO_ROOT)/constraints
+eco-constraints:
+	rm -rf $(ECO_SDC)
+	@mkdir -p $(ECO_SDC)
+	cp constraints/*.sdc $(ECO_SDC)/
+	cp eco/constraints/*.sdc $(ECO_SDC)/
+
+# Sign-off of the ECO's four levels. Each run needs the patched copy first.
+ECO_CONFIGS = $(addsuffix _eco,$(CONFIGS))
+eco_early   = $(if $(filter pair_%,$(1)),$(SYNTH_ROOT)/$(patsubst %_eco,%,$(1))/loches_irc_pair.v,$(call synth_dir,$(1))/loches_irc.v)
+
+$(foreach config,$(ECO_CONFIGS),$(eval $(call signoff_rules,$(config),$(call eco_early,$(config)))))
+$(foreach config,$(ECO_CONFIGS),$(eval ci-$(config) signoff-$(config): $(ECO_STAMP)))
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
