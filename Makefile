@@ -199,6 +199,7 @@ FLAT_MODE   ?= func
 FLAT_ROOT   ?= build/flat
 FLAT_DIR     = $(FLAT_ROOT)/$(KIT)/$(FLAT_MODE)
 FLAT_PAIR   ?= build/pnr/pair_$(KIT)
+PAIR_SDC_DIR ?= constraints
 FLAT_CORNERS = slow typical fast
 FLAT_THREADS = 4
 
@@ -211,7 +212,7 @@ flat:
 	        log=$(FLAT_DIR)/$${corner}_$$analysis.log; \
 	        KIT=$(KIT) THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PAIR_DIR=$(FLAT_PAIR) \
 	            BLOCK_VIEWS=$(BLOCK_VIEWS) FLAT_MODE=$(FLAT_MODE) FLAT_CORNER=$$corner FLAT_ANALYSIS=$$analysis \
-	            FLAT_OUT=$(FLAT_DIR)/$${corner}_$$analysis $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
+	            PAIR_SDC_DIR=$(PAIR_SDC_DIR) FLAT_OUT=$(FLAT_DIR)/$${corner}_$$analysis $(PNR_RUN) scripts/flat_timing.tcl > $$log 2>&1 \
 	            && tail -1 $$log || tail -5 $$log; \
 	    done; \
 	done
@@ -238,7 +239,7 @@ clock-pins:
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	    log=$(PINS_DIR)/$${corner}_apart$(CLOCKS_APART).log; \
 	    KIT=$(KIT) THREADS=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PAIR_DIR=$(FLAT_PAIR) \
-	        BLOCK_VIEWS=$(BLOCK_VIEWS) PINS_CORNER=$$corner PINS_OUT=$(PINS_DIR) CLOCKS_APART=$(CLOCKS_APART) \
+	        BLOCK_VIEWS=$(BLOCK_VIEWS) PINS_CORNER=$$corner PINS_OUT=$(PINS_DIR) CLOCKS_APART=$(CLOCKS_APART) PAIR_SDC_DIR=$(PAIR_SDC_DIR) \
 	        $(PNR_RUN) scripts/clock_pins.tcl > $$log 2>&1; \
 	    grep '^clock pins' $$log; \
 	    grep -q '^CLOCK PINS PASS' $$log || { echo "CLOCK PINS FAIL $(KIT) $$corner, see $$log"; status=1; }; \
@@ -371,6 +372,73 @@ eco-constraints:
 	@mkdir -p $(ECO_SDC)
 	cp constraints/*.sdc $(ECO_SDC)/
 	cp eco/constraints/*.sdc $(ECO_SDC)/
+
+# The ECO's layouts: both blocks from release 1.0's routed databases, then
+# both pairs, whose rings stay as released, on the ECO's blocks
+ECO_PNR           = $(ECO_ROOT)/pnr
+ECO_BLOCK_TARGETS = pnr-route pnr-gds pnr-views pnr-handoff pnr-image
+ECO_PAIR_TARGETS  = pnr-route pnr-gds pnr-arrival pnr-image
+
+.PHONY: eco-blocks eco-pairs $(addprefix eco-block-,$(KITS)) $(addprefix eco-pair-,$(KITS))
+$(addprefix eco-block-,$(KITS)): eco-block-%: eco-start
+	$(MAKE) $(ECO_CONES)/irc_$*/patch.json
+	$(MAKE) $(ECO_BLOCK_TARGETS) ECO=1 KIT=$* BLOCK=irc
+
+$(addprefix eco-pair-,$(KITS)): eco-pair-%: eco-start eco-constraints
+	$(MAKE) $(ECO_PAIR_TARGETS) ECO=1 KIT=$* BLOCK=pair BLOCK_VIEWS=$(ECO_PNR)/irc_$*
+
+eco-blocks: $(addprefix eco-block-,$(KITS))
+eco-pairs: $(addprefix eco-pair-,$(KITS))
+
+# The project's own checks on the ECO's layouts and patched RTL
+ECO_FLAT = FLAT_ROOT=$(ECO_ROOT)/flat PINS_ROOT=$(ECO_ROOT)/clock_pins PAIR_SDC_DIR=$(ECO_SDC)
+
+.PHONY: eco-checks eco-scan eco-xcheck eco-clocks eco-budgets eco-budgets-write eco-equiv-final eco-flat eco-clock-pins eco-fill-timing
+$(foreach config,$(ECO_BLOCKS),$(eval $(call xcheck_rules,$(config))))
+
+eco-scan:
+	$(MAKE) scan ECO=1 SCAN_ROOT=$(ECO_ROOT)/scan
+
+eco-xcheck: $(ECO_STAMP)
+	$(MAKE) $(addprefix xcheck-,$(ECO_BLOCKS)) XCHECK_ROOT=$(ECO_ROOT)/xcheck
+
+eco-clocks:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/check_clock_tree.py --kit $$kit --block $(ECO_PNR)/irc_$$kit --pair $(ECO_PNR)/pair_$$kit \
+	        --report $(ECO_PNR)/pair_$$kit/clock_tree.txt || status=1; \
+	done; exit $$status
+
+eco-budgets:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/pair_budgets.py --kit $$kit --sdc eco/constraints/irc_kit.sdc arrivals \
+	        --block $(ECO_PNR)/irc_$$kit --pair $(ECO_PNR)/pair_$$kit || status=1; \
+	    python3 scripts/pair_budgets.py --kit $$kit --sdc eco/constraints/irc_kit.sdc ports \
+	        --toml signoff/pair_$${kit}_eco.toml || status=1; \
+	done; exit $$status
+
+eco-budgets-write:
+	python3 scripts/pair_budgets.py --kit $(KIT) --sdc eco/constraints/irc_kit.sdc --write arrivals \
+	    --block $(ECO_PNR)/irc_$(KIT) --pair $(ECO_PNR)/pair_$(KIT)
+	python3 scripts/pair_budgets.py --kit $(KIT) --sdc eco/constraints/irc_kit.sdc --write ports \
+	    --toml signoff/pair_$(KIT)_eco.toml
+
+eco-equiv-final: $(ECO_STAMP)
+	$(MAKE) equiv-irc_asap7_eco EQUIV_NETLIST_irc_asap7_eco=$(ECO_PNR)/irc_asap7/final.v
+	$(MAKE) equiv-irc_ihp_eco EQUIV_NETLIST_irc_ihp_eco=$(ECO_PNR)/irc_ihp/final.v
+
+eco-flat: eco-constraints
+	$(MAKE) flat-asap7 $(ECO_FLAT) FLAT_PAIR=$(ECO_PNR)/pair_asap7 BLOCK_VIEWS=$(ECO_PNR)/irc_asap7
+	$(MAKE) flat-ihp $(ECO_FLAT) FLAT_PAIR=$(ECO_PNR)/pair_ihp BLOCK_VIEWS=$(ECO_PNR)/irc_ihp
+
+eco-clock-pins: eco-constraints
+	$(MAKE) clock-pins-asap7 $(ECO_FLAT) FLAT_PAIR=$(ECO_PNR)/pair_asap7 BLOCK_VIEWS=$(ECO_PNR)/irc_asap7
+	$(MAKE) clock-pins-ihp $(ECO_FLAT) FLAT_PAIR=$(ECO_PNR)/pair_ihp BLOCK_VIEWS=$(ECO_PNR)/irc_ihp
+
+eco-fill-timing:
+	$(MAKE) fill-timing ECO=1 FILL_BLOCK=$(ECO_PNR)/irc_ihp
+
+eco-checks:
+	$(MAKE) -k eco-scan eco-xcheck eco-clocks eco-budgets eco-equiv-final eco-flat eco-clock-pins eco-fill-timing
 
 # Sign-off of the ECO's four levels. Each run needs the patched copy first.
 ECO_CONFIGS = $(addsuffix _eco,$(CONFIGS))

@@ -4,6 +4,7 @@
 # ============================================================================
 
 set root     [file normalize [file join [file dirname [info script]] ..]]
+set sdc_dir  [expr {[info exists ::env(PAIR_SDC_DIR)] ? $::env(PAIR_SDC_DIR) : [file join $root constraints]}]
 set kit_name $::env(KIT)
 set corner   $::env(PINS_CORNER)
 set pair_dir $::env(PAIR_DIR)
@@ -39,7 +40,7 @@ read_spef $ring_spef
 set ::irc_kit      $kit_name
 set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 0
-read_sdc [file join $root constraints pair_func.sdc]
+read_sdc [file join $sdc_dir pair_func.sdc]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 

@@ -4,6 +4,7 @@
 # ============================================================================
 
 set root      [file normalize [file join [file dirname [info script]] ..]]
+set sdc_dir   [expr {[info exists ::env(PAIR_SDC_DIR)] ? $::env(PAIR_SDC_DIR) : [file join $root constraints]}]
 set kit_name  $::env(KIT)
 set corner    $::env(FLAT_CORNER)
 set analysis  $::env(FLAT_ANALYSIS)
@@ -95,7 +96,7 @@ set ::SIGNOFF_ROLE $corner
 # adds the block's insertion delay a second time in the flat analysis. They
 # are read before the flag in both analyses, and the clocks propagated after.
 set ::clock_tree_built 0
-read_sdc [file join $root constraints pair_$mode.sdc]
+read_sdc [file join $sdc_dir pair_$mode.sdc]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
