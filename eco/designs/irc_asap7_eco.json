@@ -115,7 +115,8 @@
       "+test=restart +cases=build/eco/src/tests/cases",
       "+test=config +cases=build/eco/src/tests/cases",
       "+test=fullscale +cases=build/eco/src/tests/cases",
-      "+test=branchloss +cases=build/eco/src/tests/cases"
+      "+test=branchloss +cases=build/eco/src/tests/cases",
+      "+test=midperiod +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",
