@@ -94,7 +94,9 @@ xcheck: xcheck-irc_asap7 xcheck-irc_ihp
 # Scan shift through every chain of the routed block
 # ----------------------------------------------------------------------------
 
-$(foreach config,irc_asap7 irc_ihp,$(eval $(call scan_rules,$(config),build/pnr/$(config)/final.v)))
+# With ECO = 1, the ECO's layouts
+SCAN_LAYOUTS = $(if $(ECO),build/eco/pnr,build/pnr)
+$(foreach config,irc_asap7 irc_ihp,$(eval $(call scan_rules,$(config),$(SCAN_LAYOUTS)/$(config)/final.v)))
 
 scan: scan-irc_asap7 scan-irc_ihp
 
@@ -318,15 +320,16 @@ $(ECO_STAMP): $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__
 	@test -n "$(ECO_PATCHES)" || (echo "no patches in eco/patches"; exit 1)
 	rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	cp -rp $(ECO_COPIED) $(ECO_SRC)/
 	@for patch in $(abspath $(ECO_PATCHES)); do \
 	    echo "applying $$(basename $$patch)"; \
 	    patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	python3 scripts/eco_times.py --copy $(ECO_SRC) $(ECO_PATCHES) > $(ECO_SRC)/times.txt
 	python3 $(ECO_SRC)/model/gen_cases.py > $(ECO_SRC)/gen_cases.log 2>&1 || (tail -20 $(ECO_SRC)/gen_cases.log; exit 1)
 	sha256sum $(ECO_PATCHES) > $@
 
-$(ECO_SRC)/%: $(ECO_STAMP) ;
+$(ECO_SRC)/%: | $(ECO_STAMP) ;
 
 .PHONY: eco-src eco-checksums eco-start
 eco-src: $(ECO_STAMP)

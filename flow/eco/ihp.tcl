@@ -1,0 +1,43 @@
+# ============================================================================
+# ihp.tcl
+# Loches-IRC ECO settings for IHP SG13G2
+# ============================================================================
+
+set eco(tie_low)       sg13g2_tielo
+set eco(tie_high)      sg13g2_tiehi
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster, by kind
+set eco(spare_kinds) {
+    inv_0    sg13g2_inv_2
+    inv_1    sg13g2_inv_2
+    buf_0    sg13g2_buf_2
+    buf_1    sg13g2_buf_2
+    nand2    sg13g2_nand2_1
+    nor2     sg13g2_nor2_1
+    a21oi    sg13g2_a21oi_1
+    mux2     sg13g2_mux2_1
+    xor2     sg13g2_xor2_1
+}
+# Spare gates as a share of the block's logic cells
+set eco(spare_share)   0.01
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Density that the added cells spread to around the start cells
+set eco(place_density) 0.90
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Share of the slew and capacitance limits kept in hand on the patch's nets
+set eco(limit_margin_pct) 10
+
+# Rounds of hold cells on extracted wires, as in the release's last stage
+set eco(hold_rounds)   4
