@@ -852,7 +852,7 @@ def sweep(design, released_nets):
 # ----------------------------------------------------------------------------
 
 class PatchBuilder:
-    def __init__(self, release, patched, comparison, minimum_ones):
+    def __init__(self, release, patched, comparison, minimum_ones, reuse_gates):
         self.release = release
         self.patched = patched
         self.comparison = comparison
@@ -886,6 +886,8 @@ class PatchBuilder:
             if not self.distinct(signature):
                 continue
             candidate = (self.rank(source), release.level[net], net)
+            if candidate[0] > 1 and not reuse_gates:
+                continue
             best = self.index.get(signature)
             if best is None or candidate < best:
                 self.index[signature] = candidate
@@ -1248,6 +1250,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--minimum-ones", type=int, default=16,
                         help="a net is reused only if its signature has this many ones and zeros")
+    # Timing repair in the layout moves loads between a gate's net and inverted
+    # copies of it, so a gate's net in a routed database need not hold its
+    # synthesized function. Register outputs and ports always do.
+    parser.add_argument("--reuse", choices=["registers", "gates"], default="registers",
+                        help="release nets that a cone may stop at: register outputs and ports, or gates too")
     arguments = parser.parse_args()
 
     times = []
@@ -1283,7 +1290,7 @@ def main():
             fail(f"output port(s) {comparison['outputs'][:5]} change; the patch reconnects register pins only")
 
         # Patch
-        builder = PatchBuilder(release, patched, comparison, arguments.minimum_ones)
+        builder = PatchBuilder(release, patched, comparison, arguments.minimum_ones, arguments.reuse == "gates")
         patch = builder.build(arguments.kit)
         staged, released = apply_patch(release_netlist, library, patch)
         patch["remove"] = sorted(sweep(Design(staged, library), released))

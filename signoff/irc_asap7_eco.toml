@@ -19,7 +19,7 @@ gds   = "build/eco/pnr/irc_asap7/final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/pnr/irc_asap7/final.odb"
+start  = "build/pnr/irc_asap7/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and connects the added registers to the clock tree"
@@ -148,4 +148,4 @@ reason = "no engine output leaves 20 bits, because an R column and its row eleme
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases"

@@ -27,7 +27,7 @@ density = true
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/pnr/irc_ihp/final.odb"
+start  = "build/pnr/irc_ihp/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and connects the added registers to the clock tree"
@@ -156,4 +156,4 @@ reason = "no engine output leaves 20 bits, because an R column and its row eleme
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases"
