@@ -365,6 +365,9 @@ $(ECO_CONES)/irc_$(1)/patch.json $(ECO_CONES)/irc_$(1)/loches_irc.v &: scripts/e
 endef
 $(foreach kit,$(KITS),$(eval $(call eco_cone_rule,$(kit))))
 
+# Equivalence with the patched RTL, by default of the patched release netlist
+$(foreach config,$(ECO_BLOCKS),$(eval $(call equiv_rules,$(config),$(or $(EQUIV_NETLIST_$(config)),$(ECO_CONES)/$(patsubst %_eco,%,$(config))/loches_irc.v))))
+
 .PHONY: eco-cones eco-constraints
 eco-cones: $(foreach kit,$(KITS),$(ECO_CONES)/irc_$(kit)/patch.json)
 
