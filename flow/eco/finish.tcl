@@ -22,14 +22,17 @@ foreach inst $start {
 }
 set before [cell_states]
 
-# Start cells stay locked while the added cells are legalized.
+# Start cells stay locked through the stage, which the repair neither moves
+# nor sizes and buffer insertion does not push aside: unlocked, the IHP
+# decap cells that the release's fill step named FILLER_ made room for a
+# buffer.
+set statuses [hold_cells $start]
+
 proc legalize {places} {
-    set statuses [hold_cells [start_cells $::added]]
     detailed_placement
     check_placement
     set moved [moved_cells $places]
     if {[llength $moved]} { error "[llength $moved] start cells moved, such as [lindex $moved 0]" }
-    release_cells $statuses
 }
 
 proc route_edits {pins states step} {
@@ -57,26 +60,63 @@ extract_corners $spef
 report_corner_slacks routed_
 
 # ----------------------------------------------------------------------------
+# Release nets that the patch loads
+# ----------------------------------------------------------------------------
+
+# A release net that gained the patch's loads slows the release's own paths
+# through it: on IHP the core reset's first stage, which the read
+# multiplexer now reads, left br1_tready 17 ps short. Where a release load of
+# such a net has less setup slack than the margin, the patch's loads move
+# behind a buffer of their own, so that the release's loads see one pin
+# more.
+set setup_margin [expr {$kit(routed_setup_margin) ne "" ? $kit(routed_setup_margin) : $kit(setup_margin)}]
+set shared [dict create]
+foreach name [dict keys $added] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        lassign [net_driver $net] kind driver
+        if {$kind ne "cell" || [dict exists $added [$driver getName]]} continue
+        dict lappend shared $net $iterm
+    }
+}
+set split 0
+set pins [net_pins]
+set states [cell_states]
+global_route -start_incremental
+dict for {net loads} $shared {
+    set slack ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm in $loads} continue
+        set pin_slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$pin_slack ne "" && ($slack eq "" || $pin_slack < $slack)} { set slack $pin_slack }
+    }
+    if {$slack eq "" || $slack >= $setup_margin} continue
+    insert_buffer -buffer_cell $kit(port_buffer) -load_pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+        -buffer_name eco_split_$split -net_name eco_split_net_$split
+    incr split
+}
+legalize $places
+set rerouted [route_edits $pins $states "load split"]
+extract_corners $spef
+figure split_buffers $split
+
+# ----------------------------------------------------------------------------
 # Setup on the patch's paths
 # ----------------------------------------------------------------------------
 
 # Setup is repaired where a path of the patch misses the release's routed
-# margin (ASAP7: the placement margin). The start cells are locked, which
-# the repair neither moves nor sizes: unlocked, it swapped the threshold of
-# over a thousand start cells on one trial patch, and moved a register. It
-# rebuilds no logic, removes no buffer and leaves the clock tree, so that it
-# adds buffers and sizes added cells alone.
-set setup_margin [expr {$kit(routed_setup_margin) ne "" ? $kit(routed_setup_margin) : $kit(setup_margin)}]
-set misses [timing_misses max $setup_margin $patch_cells]
+# margin (ASAP7: the placement margin). With the start cells unlocked, the
+# repair swapped the threshold of over a thousand of them on one trial
+# patch, and moved a register. It rebuilds no logic, removes no buffer and
+# leaves the clock tree, so that it adds buffers and sizes added cells alone.
+set misses [timing_misses max $setup_margin [concat $patch_cells [new_cells $before]]]
 figure estimate_setup_endpoints [dict size $misses]
-set rerouted 0
 if {[dict size $misses]} {
     set pins [net_pins]
     set states [cell_states]
     global_route -start_incremental
-    set statuses [hold_cells [start_cells $added]]
     repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_buffer_removal -skip_last_gasp
-    release_cells $statuses
     limit_fast_cells
     legalize $places
     incr rerouted [route_edits $pins $states "setup repair"]
@@ -96,11 +136,9 @@ figure setup_repair_cells $setup_cells
 set pins [net_pins]
 set states [cell_states]
 global_route -start_incremental
-set statuses [hold_cells [start_cells $added]]
 set held [hold_nets [concat [dict keys $added] [new_cells $before]]]
 repair_design -slew_margin $eco(limit_margin_pct) -cap_margin $eco(limit_margin_pct)
 release_nets $held
-release_cells $statuses
 legalize $places
 incr rerouted [route_edits $pins $states "limit repair"]
 extract_corners $spef
@@ -156,13 +194,14 @@ if {$kit(antenna_cell) ne ""} {
 }
 set moved [moved_cells $places]
 if {[llength $moved]} { error "[llength $moved] start cells moved, such as [lindex $moved 0]" }
+release_cells $statuses
 
 # ----------------------------------------------------------------------------
 # Final files and figures
 # ----------------------------------------------------------------------------
 
 set repair [lsearch -all -inline -not -glob [new_cells $before] FILLER_*]
-write_added_cells 8_eco $repair
+write_cell_names 8_eco added $repair
 figure repair_cells  [llength $repair]
 figure nets_rerouted $rerouted
 figure fill_cells    [llength [lsearch -all -glob [new_cells $before] FILLER_*]]
@@ -186,4 +225,5 @@ write_spef [stage_file final spef]
 report_clock_tree_figures
 report_utilization
 report_timing_figures 8_eco
+figure run_seconds [expr {[clock seconds] - $eco_started}]
 write_figures 8_eco

@@ -289,6 +289,8 @@ figure scan_flops      [llength [chain_flops]]
 figure scan_chain_lengths [join [lmap {index chain} $chains { llength $chain }] /]
 figure stitched_by_chain  [join [lmap {index count} [lsort -stride 2 -integer -index 0 $stitched] { string cat $index: $count }] /]
 report_utilization
+figure run_seconds [expr {[clock seconds] - $eco_started}]
 
-write_added_cells 8_1_patch [dict keys $::eco_added]
+write_cell_names 8_1_patch added   [dict keys $::eco_added]
+write_cell_names 8_1_patch removed [dict keys $::eco_removed]
 save_stage 8_1_patch

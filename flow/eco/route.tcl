@@ -56,4 +56,5 @@ figure nets_unrouted  [llength $left]
 foreach name [lrange $left 0 9] {
     puts "unrouted $name"
 }
+figure run_seconds [expr {[clock seconds] - $eco_started}]
 save_stage 8_2_route

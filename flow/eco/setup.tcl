@@ -3,6 +3,7 @@
 # Loches-IRC ECO libraries, settings and stage files
 # ============================================================================
 
+set eco_started [clock seconds]
 set eco_dir [file normalize [file dirname [info script]]]
 source [file join $eco_dir .. irc setup.tcl]
 foreach library [lsort [glob $eco_dir/lib/*.tcl]] {
@@ -22,7 +23,7 @@ set route_args [list \
 # ----------------------------------------------------------------------------
 
 # Each stage lists the cells that it adds, so that later stages tell them
-# from the start cells.
+# from the start cells, and the start cells that it removes.
 proc read_added_cells {stages} {
     set added [dict create]
     foreach stage $stages {
@@ -35,8 +36,8 @@ proc read_added_cells {stages} {
     return $added
 }
 
-proc write_added_cells {stage names} {
-    set out [open [stage_file $stage added] w]
+proc write_cell_names {stage kind names} {
+    set out [open [stage_file $stage $kind] w]
     foreach name $names {
         puts $out $name
     }

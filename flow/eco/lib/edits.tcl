@@ -138,10 +138,27 @@ proc reference_net {reference} {
         port {
             set bterm [[ord::get_db_block] findBTerm $name]
             if {$bterm eq "NULL"} { error "patch port $name is not a port of the block" }
-            return [port_net $name]
+            return [port_input_net $name]
         }
     }
     error "reference $reference has no net of its own"
+}
+
+# An input port feeds the block through its port buffer, which repair may
+# have resized, so new loads join the buffer's output as the released loads
+# do.
+proc port_input_net {name} {
+    set net [port_net $name]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|sg13g2_buf_)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        return $net
+    }
+    return [[signal_output [lindex $buffers 0]] getNet]
 }
 
 # Where repair took out a driver and its net, such as an inverter that it
