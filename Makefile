@@ -446,6 +446,15 @@ eco-fill-timing:
 eco-checks:
 	$(MAKE) -k eco-scan eco-xcheck eco-clocks eco-budgets eco-equiv-final eco-flat eco-clock-pins eco-fill-timing
 
+# The frozen check's exceptions, from the cells that each block's ECO
+# removed from its start and the registers that it added to the clock tree
+.PHONY: eco-frozen
+eco-frozen:
+	for kit in $(KITS); do \
+	    python3 scripts/eco_frozen.py --config irc_$${kit}_eco --layout $(ECO_PNR)/irc_$$kit \
+	        --out signoff/irc_$${kit}_eco.frozen.toml || exit 1; \
+	done
+
 # Sign-off of the ECO's four levels. Each run needs the patched copy first.
 ECO_CONFIGS = $(addsuffix _eco,$(CONFIGS))
 eco_early   = $(if $(filter pair_%,$(1)),$(SYNTH_ROOT)/$(patsubst %_eco,%,$(1))/loches_irc_pair.v,$(call synth_dir,$(1))/loches_irc.v)

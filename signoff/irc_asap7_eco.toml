@@ -3,7 +3,7 @@
 # Release 1.1 ECO of the block, ASAP7 product
 # ============================================================================
 
-include = "signoff/irc_asap7.limits.toml"
+include = ["signoff/irc_asap7.limits.toml", "signoff/irc_asap7_eco.frozen.toml"]
 design  = "eco/designs/irc_asap7_eco.json"
 
 # The chip divides reg_clk from clk, with rising edges that coincide
@@ -21,8 +21,28 @@ gds   = "build/eco/pnr/irc_asap7/final.gds"
 [frozen]
 start  = "build/pnr/irc_asap7/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
 reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and connects the added registers to the clock tree"
+
+# Bounds from the patch stage's estimates, made before the layout run
+# (record *Release 1.1: the error power ECO*): the patch's cells, registers,
+# spares and ties, 2,697, and 15% more for repair buffers; the patch's 507
+# dead gates and 10% more for cells swept with them; the nets that the patch
+# touches.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 3100
+
+[[goal]]
+figure = "cells_removed"
+max    = 560
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 6396
 
 # ----------------------------------------------------------------------------
 # Modes
