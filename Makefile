@@ -399,7 +399,7 @@ eco-pairs: $(addprefix eco-pair-,$(KITS))
 # The project's own checks on the ECO's layouts and patched RTL
 ECO_FLAT = FLAT_ROOT=$(ECO_ROOT)/flat PINS_ROOT=$(ECO_ROOT)/clock_pins PAIR_SDC_DIR=$(ECO_SDC)
 
-.PHONY: eco-checks eco-scan eco-xcheck eco-clocks eco-budgets eco-budgets-write eco-equiv-final eco-flat eco-clock-pins eco-fill-timing
+.PHONY: eco-checks eco-pair-ring eco-scan eco-xcheck eco-clocks eco-budgets eco-budgets-write eco-equiv-final eco-flat eco-clock-pins eco-fill-timing
 $(foreach config,$(ECO_BLOCKS),$(eval $(call xcheck_rules,$(config))))
 
 eco-scan:
@@ -443,8 +443,22 @@ eco-clock-pins: eco-constraints
 eco-fill-timing:
 	$(MAKE) fill-timing ECO=1 FILL_BLOCK=$(ECO_PNR)/irc_ihp
 
+# Each pair's ring stays as released, so its ECO database is release 1.0's
+# byte for byte, which sign-off's frozen check declines to compare with
+# itself. This comparison stands in for it.
+ECO_RING_START ?= build/pnr
+eco-pair-ring:
+	@status=0; for kit in $(KITS); do \
+	    for file in final.def final.v final.spef; do \
+	        if cmp -s $(ECO_RING_START)/pair_$$kit/$$file $(ECO_PNR)/pair_$$kit/$$file; \
+	        then echo "RING KEPT pair_$$kit $$file"; \
+	        else echo "RING CHANGED pair_$$kit $$file"; status=1; fi; \
+	    done; \
+	done; exit $$status
+
 eco-checks:
-	$(MAKE) -k eco-scan eco-xcheck eco-clocks eco-budgets eco-equiv-final eco-flat eco-clock-pins eco-fill-timing
+	$(MAKE) -k eco-scan eco-xcheck eco-clocks eco-budgets eco-equiv-final eco-flat eco-clock-pins eco-fill-timing \
+	    eco-pair-ring
 
 # The frozen check's exceptions, from the cells that each block's ECO
 # removed from its start and the registers that it added to the clock tree

@@ -15,6 +15,22 @@ irc_asap7,setup_slack_ns,0.030533
 irc_asap7,synth_cells,40480
 irc_asap7,timed_endpoints,38039
 irc_asap7,wire_length_um,214148
+irc_asap7_eco,bench_cycles,62301
+irc_asap7_eco,bench_symbol_cycles,8
+irc_asap7_eco,bench_update_cycles,16
+irc_asap7_eco,cell_area_um2,7131.88
+irc_asap7_eco,core_area_um2,11521.5
+irc_asap7_eco,die_area_um2,11999.8
+irc_asap7_eco,excepted_endpoints,14
+irc_asap7_eco,exceptions,5
+irc_asap7_eco,hold_slack_ns,0.00748
+irc_asap7_eco,max_delays_ns,1
+irc_asap7_eco,period_ns,1
+irc_asap7_eco,power_mw,23.2673
+irc_asap7_eco,setup_slack_ns,0.030907
+irc_asap7_eco,synth_cells,42162
+irc_asap7_eco,timed_endpoints,39252
+irc_asap7_eco,wire_length_um,227340
 irc_ihp,bench_cycles,62297
 irc_ihp,bench_symbol_cycles,8
 irc_ihp,bench_update_cycles,32
@@ -47,6 +63,22 @@ pair_asap7,setup_slack_ns,0.038856
 pair_asap7,synth_cells,0
 pair_asap7,timed_endpoints,1386
 pair_asap7,wire_length_um,3880.95
+pair_asap7_eco,bench_cycles,61957
+pair_asap7_eco,bench_symbol_cycles,8
+pair_asap7_eco,cell_area_um2,72.9146
+pair_asap7_eco,core_area_um2,27054.9
+pair_asap7_eco,die_area_um2,27425.3
+pair_asap7_eco,excepted_endpoints,20
+pair_asap7_eco,exceptions,9
+pair_asap7_eco,hold_slack_ns,0.023823
+pair_asap7_eco,max_delays_ns,11
+pair_asap7_eco,multicycles,-3
+pair_asap7_eco,period_ns,1
+pair_asap7_eco,power_mw,46.8195
+pair_asap7_eco,setup_slack_ns,0.023752
+pair_asap7_eco,synth_cells,0
+pair_asap7_eco,timed_endpoints,1386
+pair_asap7_eco,wire_length_um,3880.95
 pair_ihp,bench_cycles,61945
 pair_ihp,bench_symbol_cycles,8
 pair_ihp,cell_area_um2,7667.65

@@ -37,13 +37,13 @@ if {$::irc::kit eq "asap7"} {
     # and as its layout plans it, by corner. scripts/pair_budgets.py writes
     # the measured tables (make budgets-write) and checks them (make budgets).
     array set ::irc::block_arrival {
-        clk,slow         138.8  clk,typical      105.1  clk,fast          86.4
-        reg_clk,slow      69.1  reg_clk,typical   52.3  reg_clk,fast      43.0
+        clk,slow         140.0  clk,typical      105.8  clk,fast          86.9
+        reg_clk,slow      69.3  reg_clk,typical   52.4  reg_clk,fast      43.1
     }
     array set ::irc::planned_ring {slow 75.0 fast 45.0}
     array set ::irc::ring_arrival {
-        clk,slow          65.7  clk,typical       48.1  clk,fast          38.7
-        reg_clk,slow      68.2  reg_clk,typical   49.3  reg_clk,fast      38.8
+        clk,slow          65.5  clk,typical       48.0  clk,fast          38.6
+        reg_clk,slow      68.1  reg_clk,typical   49.3  reg_clk,fast      38.8
     }
 
 # ----------------------------------------------------------------------------
