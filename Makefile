@@ -260,14 +260,26 @@ early_input = $(firstword $(wildcard build/pnr/$(1)/4_place.def) $(SYNTH_ROOT)/$
 
 $(foreach config,$(CONFIGS),$(eval $(call signoff_rules,$(config),$(call early_input,$(config)))))
 
-# Both blocks and both pairs to GDS with their views, the project's own
-# checks, and every level's sign-off, blocks first. Each failure is the next
-# work, so the rest still runs.
-signoff:
+# Release 1.0: both blocks and both pairs to GDS with their views, the
+# project's own checks, and every level's sign-off, blocks first. Each
+# failure is the next work, so the rest still runs.
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds pnr-views pnr-handoff pnr-image"
 	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds pnr-arrival pnr-image"
 	$(MAKE) -k scan xcheck clocks budgets equiv-final flat-asap7 flat-ihp clock-pins-asap7 clock-pins-ihp \
 	    fill-timing $(addprefix signoff-,$(CONFIGS))
+
+# Release 1.1: release 1.0's layouts, checked against their recorded
+# checksums, the ECO of both blocks and both pairs with their views, the
+# project's own checks on them, and the sign-off of the ECO's four levels.
+signoff:
+	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds"
+	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds"
+	$(MAKE) eco-start eco-src
+	$(MAKE) eco-blocks
+	$(MAKE) eco-pairs
+	$(MAKE) -k eco-checks $(addprefix signoff-,$(ECO_CONFIGS))
 
 # The routed netlists against the RTL
 .PHONY: equiv-final
@@ -283,9 +295,9 @@ PYTHON_EXE     ?= python3
 DRC_SEEDS      ?= $(shell seq 2 20)
 PAIR_DRC_SEEDS ?= $(shell seq 2 40)
 
-# configuration, seeds, die width and height, window columns and rows
+# configuration, seeds, die width and height, window columns and rows, GDS
 define drc_draw_rules
-$(SIGNOFF_ROOT)/drc_$(1)_seed%.log: build/pnr/$(1)/final.gds
+$(SIGNOFF_ROOT)/drc_$(1)_seed%.log: $(7)
 	@mkdir -p $(SIGNOFF_ROOT)
 	$(SIGNOFF_TOOL) run signoff/$(1).toml --only drc --seed $$* -j $(THREADS) --out $(SIGNOFF_ROOT)/drc_$(1)_seed$$* > $$@.run 2>&1 || true
 	@grep '^[A-Z/]* *drc ' $$@.run | sed 's/^/$(1) seed $$*: /'
@@ -297,11 +309,14 @@ drc-draws-$(1): $(foreach seed,$(2),$(SIGNOFF_ROOT)/drc_$(1)_seed$(seed).log)
 	    $(foreach seed,$(2),$(SIGNOFF_ROOT)/drc_$(1)_seed$(seed)/drc)
 endef
 
-$(eval $(call drc_draw_rules,irc_asap7,$(DRC_SEEDS),89.424,134.190,9,14))
-$(eval $(call drc_draw_rules,pair_asap7,$(PAIR_DRC_SEEDS),189.216,144.942,19,15))
+$(eval $(call drc_draw_rules,irc_asap7,$(DRC_SEEDS),89.424,134.190,9,14,build/pnr/irc_asap7/final.gds))
+$(eval $(call drc_draw_rules,pair_asap7,$(PAIR_DRC_SEEDS),189.216,144.942,19,15,build/pnr/pair_asap7/final.gds))
+$(eval $(call drc_draw_rules,irc_asap7_eco,$(DRC_SEEDS),89.424,134.190,9,14,build/eco/pnr/irc_asap7/final.gds))
+$(eval $(call drc_draw_rules,pair_asap7_eco,$(PAIR_DRC_SEEDS),189.216,144.942,19,15,build/eco/pnr/pair_asap7/final.gds))
 
-.PHONY: drc-draws
+.PHONY: drc-draws eco-drc-draws
 drc-draws: drc-draws-irc_asap7 drc-draws-pair_asap7
+eco-drc-draws: drc-draws-irc_asap7_eco drc-draws-pair_asap7_eco
 
 # ----------------------------------------------------------------------------
 # Release 1.1: the error power ECO

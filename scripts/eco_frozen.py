@@ -29,6 +29,8 @@ def main():
     removed = sorted(name.replace("\\", "") for name in names(arguments.layout / "8_1_patch.removed"))
     added = [name.replace("\\", "") for name in names(arguments.layout / "8_1_patch.added")]
     registers = sorted(name for name in added if name.startswith("u_"))
+    decaps = [name for name in removed if name.startswith("DECAP")]
+    gates = [name for name in removed if not name.startswith("DECAP")]
     leaf_buffers = [name for name in added if name.startswith("eco_clkbuf_")]
 
     lines = [
@@ -42,10 +44,13 @@ def main():
         "",
         "[frozen]",
         "except = [",
-        f"    # {len(removed)} start cells removed: the read data cones that the patch",
+        f"    # {len(gates)} start cells removed: the read data cones that the patch",
         "    # replaces, and the cells left without loads by it",
     ]
-    lines += quoted(removed)
+    lines += quoted(gates)
+    if decaps:
+        lines += [f"    # {len(decaps)} decap cells freed for the error power pipeline's registers"]
+        lines += quoted(decaps)
     lines += ["    # the registers that the ECO adds to the clock tree"]
     lines += quoted(registers)
     if leaf_buffers:

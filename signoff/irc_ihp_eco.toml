@@ -3,7 +3,7 @@
 # Release 1.1 ECO of the block, IHP product
 # ============================================================================
 
-include = "signoff/irc_ihp.limits.toml"
+include = ["signoff/irc_ihp.limits.toml", "signoff/irc_ihp_eco.frozen.toml"]
 design  = "eco/designs/irc_ihp_eco.json"
 
 # The chip divides reg_clk from clk, with rising edges that coincide
@@ -29,8 +29,29 @@ density = true
 [frozen]
 start  = "build/pnr/irc_ihp/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and connects the added registers to the clock tree"
+reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and decap cells in the box that holds the error power pipeline, and connects the added registers to the clock tree"
+
+# Bounds from the patch stage's estimates of this run, made before placement
+# (record *Release 1.1: the error power ECO*): the patch's cells, registers,
+# spares, ties and at most one leaf buffer a register, 4,152, and 25% more
+# for repair buffers; the decap cells under the anchor box, 5,338, and the
+# patch's dead gates with those swept with them, 874, and 10% more; the nets
+# that the patch touches.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 5200
+
+[[goal]]
+figure = "cells_removed"
+max    = 6850
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 7047
 
 # ----------------------------------------------------------------------------
 # Modes

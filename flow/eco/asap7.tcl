@@ -40,3 +40,6 @@ set eco(limit_margin_pct) 10
 
 # Rounds of hold cells on extracted wires, as in the release's last stage
 set eco(hold_rounds)   4
+
+# Setup repair without its last gasp, which met every path here
+set eco(setup_repair_args) {-skip_last_gasp}

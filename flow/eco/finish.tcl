@@ -116,7 +116,7 @@ if {[dict size $misses]} {
     set pins [net_pins]
     set states [cell_states]
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_buffer_removal -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_buffer_removal {*}$eco(setup_repair_args)
     limit_fast_cells
     legalize $places
     incr rerouted [route_edits $pins $states "setup repair"]

@@ -41,3 +41,14 @@ set eco(limit_margin_pct) 10
 
 # Rounds of hold cells on extracted wires, as in the release's last stage
 set eco(hold_rounds)   4
+
+# The error power pipeline is held to the slicer's box widened by 150 um on
+# every side, about 370,000 um2, whose freed sites take its 50,000 um2 of
+# cells with room to spare.
+set eco(anchor_cones)   {u_error_power.*}
+set eco(anchor_sources) {u_slicer.*}
+set eco(anchor_margin)  150.0
+
+# Setup repair ends with its last gasp, which sizes the patch's deep
+# squaring paths once more after buffering
+set eco(setup_repair_args) {}

@@ -186,6 +186,16 @@ seed_places [lmap name [dict keys $::eco_added] { $block findInst $name }]
 # incremental global route overflowed by 3,572 tracks and detailed routing
 # ended with 329 violations after 25 minutes. Spread, it overflowed by 29
 # and routed clean in a minute.
+# A kit may hold the error power pipeline in a band around the slicer that
+# feeds it. Placed by wire length alone on IHP, the pipeline stretched from
+# the slicer to the register file, 1,200 um, and its squares missed setup by
+# more than 2 ns; only its result needs to reach the register file, in a
+# register clock period.
+set anchor_group ""
+if {[info exists eco(anchor_cones)]} {
+    set anchor_group [anchor_cones $eco(anchor_cones) $eco(anchor_sources) $eco(anchor_margin) [dict keys $::eco_added]]
+}
+
 global_placement -incremental -density $eco(place_density) {*}$kit(place_args)
 set seeds [cell_places [lmap entry $new_registers { lindex $entry 0 }]]
 
@@ -207,6 +217,9 @@ global_connect
 
 # Only the added cells move, into free sites near their first places.
 detailed_placement
+if {$anchor_group ne ""} {
+    release_anchor $anchor_group
+}
 set displacements {}
 dict for {name place} $seeds {
     lassign $place x y

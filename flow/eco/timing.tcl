@@ -28,6 +28,10 @@ foreach corner $kit(corners) {
     report_checks -path_delay max -corner $corner -group_path_count 5 -format end > [stage_file timing_${mode}_$corner setup.rpt]
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end > [stage_file timing_${mode}_$corner hold.rpt]
 }
+set slow [lindex $kit(corners) 0]
+set fast [lindex $kit(corners) end]
+write_worst_paths max $slow 5 [stage_file timing_$mode worst5_setup.txt]
+write_worst_paths min $fast 5 [stage_file timing_$mode worst5_hold.txt]
 report_checks -path_delay max -fields {slew cap fanout} > [stage_file timing_$mode worst_setup.rpt]
 report_checks -path_delay min -fields {slew cap fanout} > [stage_file timing_$mode worst_hold.rpt]
 report_clock_tree_figures

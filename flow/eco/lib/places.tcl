@@ -158,3 +158,90 @@ proc seed_places {insts {rounds 30} {widest 64}} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# ----------------------------------------------------------------------------
+# Anchored cones
+# ----------------------------------------------------------------------------
+
+# The registers whose names match the pattern and the added gates in their
+# fan-in form a group, placed inside the box of the start cells that match
+# the sources, widened by the margin on every side. Returns the group.
+proc anchor_cones {pattern sources margin added_names} {
+    set block [ord::get_db_block]
+    set added [dict create]
+    foreach name $added_names { dict set added $name 1 }
+
+    set members [dict create]
+    set stack {}
+    foreach name $added_names {
+        if {[string match $pattern $name]} { lappend stack [$block findInst $name] }
+    }
+    while {[llength $stack]} {
+        set inst [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {[dict exists $members [$inst getName]]} continue
+        dict set members [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} continue
+                set driver [$other getInst]
+                if {[dict exists $added [$driver getName]] && ![[$driver getMaster] isSequential]} {
+                    lappend stack $driver
+                }
+            }
+        }
+    }
+
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {![string match $sources [$inst getName]]} continue
+        lassign [cell_centre $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} { error "anchor: no start cell matches $sources" }
+    lassign [core_box] core_x0 core_y0 core_x1 core_y1
+    set x0 [expr {max($core_x0, [tcl::mathfunc::min {*}$xs] - $margin)}]
+    set x1 [expr {min($core_x1, [tcl::mathfunc::max {*}$xs] + $margin)}]
+    set y0 [expr {max($core_y0, [tcl::mathfunc::min {*}$ys] - $margin)}]
+    set y1 [expr {min($core_y1, [tcl::mathfunc::max {*}$ys] + $margin)}]
+
+    set region [odb::dbRegion_create $block eco_anchor]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region eco_anchor]
+    # The decap cells in the box give way to the group's registers, which need
+    # wider free pieces of a row than the filler cells leave.
+    set freed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::kit(decap_cells)} continue
+        lassign [cell_centre $inst] x y
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+        remove_cell $inst
+        incr freed
+    }
+    figure anchor_decaps_removed $freed
+
+    dict for {name inst} $members {
+        lassign [cell_centre $inst] x y
+        set x [expr {min(max($x, $x0 + 5.0), $x1 - 10.0)}]
+        set y [expr {min(max($y, $y0 + 5.0), $y1 - 10.0)}]
+        $inst setLocation [dbu $x] [dbu $y]
+        $group addInst $inst
+    }
+    figure anchored_cells [llength [$group getInsts]]
+    figure anchor_box_um [format "%.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
+    return $group
+}
+
+proc release_anchor {group} {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}

@@ -108,3 +108,31 @@ proc new_cells {states} {
     }
     return $names
 }
+
+# ----------------------------------------------------------------------------
+# Worst paths for the record
+# ----------------------------------------------------------------------------
+
+# The count worst paths of one corner, one an endpoint, with their start,
+# end, slack and logic depth (the cells between the launching register or
+# port and the endpoint)
+proc write_worst_paths {delay corner count file} {
+    set rows {}
+    foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        lappend rows [list [get_property $end slack] $end]
+    }
+    set out [open $file w]
+    puts $out [format "%-56s %-56s %10s %6s" Start End Slack Depth]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+        lassign $row slack end
+        set outputs 0
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[catch {get_property $pin direction} direction]} continue
+            if {$direction eq "output" && ![catch {get_property $pin lib_pin_name}]} { incr outputs }
+        }
+        puts $out [format "%-56s %-56s %10.4f %6d" [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]] $slack [expr {max(0, $outputs - 1)}]]
+    }
+    close $out
+}
