@@ -357,8 +357,70 @@ not enter the block's outline on those layers. M8 and M9 are the chip's:
 the chip may fill them over the block as its own rules need, keeping its
 spacing from the block's M8 supply straps, on which its grid lands.
 
-9. Known weaknesses
-===================
+9. Release 1.1 and spare cells
+==============================
+
+Release 1.1 adds the read-only register ERROR_POWER at address 0x28
+(Loches-IRC interface specification, section 7.5) to release 1.0's routed
+blocks by a functional ECO. Pins, pin order, outline and every start cell's
+place are unchanged, so a chip that abuts release 1.0's abstract takes release
+1.1's views without a change to its floorplan. The ECO's views are written
+into ``build/eco/handoff/loches_irc_KIT`` with the same names and manifest as
+in section 7. The pair's ring keeps release 1.0's netlist, placement and
+wiring.
+
+The same ECO places spare cells for later fixes in metal alone, about 1% of
+each block's cells, in clusters spread over every band of the floorplan.
+Each cluster holds the cells in the following table, a tie-low cell whose net
+holds every spare input, and no flop. Outputs are open, and every spare cell
+is marked dont_touch. A cell is named ``spare_BAND_N_KIND`` and the tie-low
+net ``spare_BAND_N_low``.
+
+.. table:: Spare cells of one cluster
+
+   ================  ============================  ============================
+   Kind              ASAP7                         IHP
+   ================  ============================  ============================
+   ``inv_0, inv_1``  INVx2_ASAP7_75t_L             sg13g2_inv_2
+   ``buf_0, buf_1``  BUFx2_ASAP7_75t_L             sg13g2_buf_2
+   ``nand2``         NAND2x1_ASAP7_75t_L           sg13g2_nand2_1
+   ``nor2``          NOR2x1_ASAP7_75t_L            sg13g2_nor2_1
+   ``aoi21``         AOI21x1_ASAP7_75t_L           sg13g2_a21oi_1 (``a21oi``)
+   ``mux2``          none in the kit's library     sg13g2_mux2_1
+   ``xor2``          XOR2x1_ASAP7_75t_L            sg13g2_xor2_1
+   ``tielo``         TIELOx1_ASAP7_75t_L           sg13g2_tielo
+   ================  ============================  ============================
+
+The clusters of each band are spread on a grid over the band, in proportion
+to its area, as the following table gives.
+
+.. table:: Spare clusters by band
+
+   ======  ===============  ===============
+   Band    ASAP7            IHP
+   ======  ===============  ===============
+   S1      5                7
+   S2      5                8
+   S3      11               17
+   M       32               32
+   N       3                4
+   Total   56 (448 gates)   68 (612 gates)
+   ======  ===============  ===============
+
+A fix in metal alone takes the nearest cluster's cells. Its script starts
+from the routed database of the release, disconnects each chosen spare input
+from the cluster's tie-low net and connects it, and the spare output, to the
+nets of the fix, clears the wires of every net whose pins changed, and routes
+them with ``global_route -start_incremental``, ``global_route
+-end_incremental`` and ``detailed_route``, with every cell locked. Its
+sign-off configuration holds the release's database under ``[frozen]`` with
+``keep = ["base_layers", "pins", "pin_order", "outline"]``, so that the same
+cells stand in the same places, fill included, and only the metal and via
+layers that ``layers`` names may change. A fix that needs a register cannot
+be made in metal alone, since the clusters hold no flop.
+
+10. Known weaknesses
+====================
 
 The following limits of the block and its views must be carried by the chip.
 

@@ -332,3 +332,23 @@ Value             Fault                                            Checks that f
 ``floor_stops``   Back-substitution ends at the first r_ii under   Branch loss
                   the floor
 ================  ===============================================  ==============================
+
+5 Release 1.1: error power
+==========================
+
+Release 1.1's patch (``eco/patches/01_error_power.patch``) adds
+``model/error_power.py``. After each symbol's reference is chosen, the model
+adds the symbol's error term, (Re d - Re y)^2 + (Im d - Im y)^2, to the sum
+of its pilot period, saturating at 0xFFFFFFFF, and publishes the sum at index
+63 if the period began at index 0 on or after the last restart. A restart's
+opening symbol clears the register and closes the period, unless it falls on
+index 0, where it opens a new one with its own term. ``model/gen_cases.py``
+writes each case's register value after every symbol into ``error.mem``, in
+the format of ``sym.mem``.
+
+``tests/model/test_error_power.py`` compares the model's register with a
+direct sum over windows of 64 symbols, at sums of 2^32 - 2, 2^32 - 1 and
+2^32, over a period of full-scale terms, and across restarts at index 32 and
+index 0. Two more fault variants show the tests failing:
+``restart_keeps_period`` (a restart at index 32 leaves the period open) and
+``wrapping_sum`` (the sum wraps at 2^32).

@@ -474,3 +474,33 @@ products' rotator counts and passes only on the line ``XCHECK PASS``.
 The check was seen to fail on a copy of the output FIFO whose valid register
 kept its value in reset. ``sym_tvalid`` was then unknown from the first cycle
 after the reset.
+
+7 Release 1.1: error power checks
+=================================
+
+Release 1.1's second patch (``eco/patches/02_error_power_bench.patch``)
+checks ERROR_POWER in every block run and in the pair run. Each compare pass
+reads it in turn with SOLVES, and each read is judged by the edge at which
+the read data register loads: the new sum is expected if the update edge of
+section 7.5 of the interface specification lies before that edge, the old
+one if after, and either at the edge itself. The update edge is E + 16 of the
+period's last symbol, and for a symbol that waited, a window that ends two
+edges after the symbol is first offered. Every sum that stands for 32
+symbols or more must be read at least once.
+
+Reads are also aimed at two edges before to two edges after each update. The
+``midperiod`` run, added to both blocks' run lists, starts tracking and
+changes the QAM order at index 32, restarts at index 32 and at index 0, and
+returns to acquisition at index 32, twice from power-up, the second time one
+cycle later, so that update edges fall on both register clock parities. The
+full-scale run must read 0xFFFFFFFF, and the back-pressure run must read a
+sum of a period in which symbols waited for room in the output FIFO. The
+reset runs read 0 after every core reset, and apply a core reset in each of
+the eight cycles of a read. A write to 0x28 is ignored.
+
+The checks were seen to fail on release 1.0's RTL, on ``error.mem`` shifted
+one symbol early or late, on sums that wrap, on a restart at index 32 that
+keeps the old sum, and on an update edge expected one cycle earlier or two
+later. An RTL that updates one edge early cannot be told from one that is on
+time, since the interface specification leaves that edge's order free. The
+pair run has no aimed reads and no full-scale or mid-period case.

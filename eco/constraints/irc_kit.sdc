@@ -64,8 +64,8 @@ if {$::irc::kit eq "asap7"} {
     set ::irc::load                 0.010
 
     array set ::irc::block_arrival {
-        clk,slow          1.328  clk,typical       0.847  clk,fast          0.580
-        reg_clk,slow      0.662  reg_clk,typical   0.424  reg_clk,fast      0.291
+        clk,slow          1.339  clk,typical       0.855  clk,fast          0.584
+        reg_clk,slow      0.665  reg_clk,typical   0.426  reg_clk,fast      0.293
     }
     array set ::irc::planned_ring {slow 0.300 fast 0.140}
     array set ::irc::ring_arrival {
