@@ -29,8 +29,10 @@ def main():
     removed = sorted(name.replace("\\", "") for name in names(arguments.layout / "8_1_patch.removed"))
     added = [name.replace("\\", "") for name in names(arguments.layout / "8_1_patch.added")]
     registers = sorted(name for name in added if name.startswith("u_"))
-    decaps = [name for name in removed if name.startswith("DECAP")]
-    gates = [name for name in removed if not name.startswith("DECAP")]
+    # The frozen check leaves decap and filler cells out, and fails on an
+    # exception that matches no change, so they are counted and not listed.
+    physical = [name for name in removed if name.startswith(("DECAP", "FILLER"))]
+    gates = [name for name in removed if not name.startswith(("DECAP", "FILLER"))]
     leaf_buffers = [name for name in added if name.startswith("eco_clkbuf_")]
 
     lines = [
@@ -48,9 +50,9 @@ def main():
         "    # replaces, and the cells left without loads by it",
     ]
     lines += quoted(gates)
-    if decaps:
-        lines += [f"    # {len(decaps)} decap cells freed for the error power pipeline's registers"]
-        lines += quoted(decaps)
+    if physical:
+        lines += [f"    # {len(physical)} decap cells freed for the error power pipeline's registers",
+                  "    # are not listed, since the check does not compare decap cells"]
     lines += ["    # the registers that the ECO adds to the clock tree"]
     lines += quoted(registers)
     if leaf_buffers:

@@ -34,9 +34,9 @@ reason = "the ECO adds the error power logic and spare cells in sites freed by r
 # Bounds from the patch stage's estimates of this run, made before placement
 # (record *Release 1.1: the error power ECO*): the patch's cells, registers,
 # spares, ties and at most one leaf buffer a register, 4,152, and 25% more
-# for repair buffers; the decap cells under the anchor box, 5,338, and the
-# patch's dead gates with those swept with them, 874, and 10% more; the nets
-# that the patch touches.
+# for repair buffers; the patch's dead gates with those swept with them, 874,
+# and 10% more (the check does not count the decap cells freed under the
+# anchor box); the nets that the patch touches.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -47,7 +47,7 @@ max    = 5200
 
 [[goal]]
 figure = "cells_removed"
-max    = 6850
+max    = 960
 
 [[goal]]
 figure = "nets_rerouted"
