@@ -22,60 +22,69 @@ leave out fill, decap and tap cells.
 
 .. table:: Layout runs
 
-   ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ============  ======
-   Run  Kit     Stage reached        Setup WNS    Setup TNS    Hold WNS     Overflow  Violations  Cell area     Cells
-   ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ============  ======
-   01   ASAP7   power grid, stopped  n/a          n/a          n/a          n/a       n/a         5,842.8 um2   40,943
-   01   IHP     power grid           n/a          n/a          n/a          n/a       n/a         746,909 um2   50,990
-   02   ASAP7   global route         +19.7 ps     0            +8.3 ps      990       n/a         6,742.6 um2   44,318
-   02   IHP     global route         -0.034 ns    -0.140 ns    +0.052 ns    2         n/a         906,964 um2   58,049
-   03   ASAP7   detailed route       +52.8 ps     0            -27.6 ps     0         0           6,758.8 um2   44,496
-   04   ASAP7   detailed route       +63.9 ps     0            -28.1 ps     0         0           6,779.5 um2   44,765
-   05   IHP     global route         -0.021 ns    -0.058 ns    +0.004 ns    2         n/a         906,717 um2   57,954
-   06   IHP     global route         -0.135 ns    -0.774 ns    +0.027 ns    0         n/a         908,564 um2   58,151
-   07   IHP     final, GDS           +0.018 ns    0            +0.040 ns    0         0           906,286 um2   58,049
-   08   ASAP7   final, GDS           +63.9 ps     0            +8.0 ps      0         0           6,769.1 um2   44,646
-   09   ASAP7   final, GDS           +38.6 ps     0            +8.0 ps      0         0           6,803.7 um2   44,765
-   09   IHP     final, GDS           -0.180 ns    -0.898 ns    +0.040 ns    1         0           912,382 um2   59,015
-   10   IHP     detailed route       -0.181 ns    -0.905 ns    +0.040 ns    1         0           922,483 um2   60,572
-   11   IHP     detailed route       -0.092 ns    -0.460 ns    +0.036 ns    2         0           919,106 um2   59,966
-   12   ASAP7   final                +65.5 ps     0            +8.1 ps      0         0           6,849.1 um2   45,743
-   12   IHP     final                +0.087 ns    0            +0.076 ns    1         0           924,694 um2   60,100
-   13   ASAP7   final, GDS           +35.7 ps     0            +8.3 ps      0         0           6,834.9 um2   45,556
-   13   IHP     final, GDS           +0.176 ns    0            +0.083 ns    1         0           924,711 um2   60,102
-   14   ASAP7   final, GDS           +23.2 ps     0            +8.1 ps      1         0           6,827.6 um2   45,505
-   14   IHP     final, GDS           +0.246 ns    0            +0.079 ns    1         0           928,096 um2   60,332
-   15   ASAP7   final, GDS           +24.8 ps     0            +8.1 ps      1         0           6,858.3 um2   45,509
-   16   ASAP7   final, GDS           +29.2 ps     0            +8.4 ps      not kept  0           6,818.3 um2   45,132
-   17   ASAP7   final, GDS           +30.3 ps     0            +8.1 ps      1         0           6,825.8 um2   45,266
-   17   IHP     final, GDS           +0.175 ns    0            +0.077 ns    1         0           923,994 um2   59,773
-   18   ASAP7   pair, global route   +80.1 ps     0            +56.0 ps     0         stopped     n/a           836
-   18   IHP     pair, final, GDS     +0.624 ns    0            +0.207 ns    1         0           n/a           730
-   19   ASAP7   pair, final, GDS     +68.9 ps     0            +53.0 ps     0         0           n/a           817
-   19   IHP     pair, final, GDS     +0.526 ns    0            +0.206 ns    not kept  0           n/a           855
-   20   ASAP7   pair, final, GDS     +37.9 ps     0            +62.9 ps     0         0           71.8 um2      895
-   20   IHP     pair, final, GDS     +0.092 ns    0            +0.290 ns    2         0           7,655 um2     720
-   21   IHP     final                +0.191 ns    0            +0.069 ns    2         0           937,009 um2   60,479
-   22   IHP     final                +0.183 ns    0            +0.048 ns    2         0           936,827 um2   60,708
-   23   IHP     final                +0.240 ns    0            +0.076 ns    0         0           931,317 um2   60,669
-   24   IHP     final                +0.223 ns    0            +0.065 ns    2         0           935,799 um2   60,525
-   25   IHP     final                +0.206 ns    0            +0.074 ns    0         0           934,692 um2   61,044
-   26   IHP     final                +0.280 ns    0            +0.068 ns    0         0           923,127 um2   59,536
-   27   IHP     final                +0.182 ns    0            +0.087 ns    1         0           929,080 um2   59,798
-   28   IHP     final                +0.187 ns    0            +0.059 ns    0         0           933,048 um2   60,675
-   29   IHP     final                +0.227 ns    0            +0.063 ns    1         0           938,952 um2   61,478
-   30   IHP     final, GDS, fill     +0.254 ns    0            +0.077 ns    1         0           928,374 um2   59,791
-   30   IHP     pair, GDS, fill      +0.094 ns    0            +0.288 ns    2         0           7,677 um2     722
-   31   ASAP7   final, GDS           +26.8 ps     0            +8.0 ps      1         0           6,857.7 um2   44,651
-   31   IHP     final                -0.550 ns    -103.2 ns    +0.031 ns    14        0           954,795 um2   62,135
-   32   ASAP7   final, GDS           +23.3 ps     0            +8.1 ps      1         0           6,833.3 um2   44,657
-   32   IHP     final                +0.190 ns    0            +0.074 ns    7         0           936,267 um2   60,866
-   33   ASAP7   final, not kept      -17.2 ps     -81.6 ps     +8.2 ps      1         0           6,896.8 um2   45,042
-   33   IHP     final, not kept      -0.430 ns    -14.95 ns    +0.070 ns    1         0           935,946 um2   61,064
-   34   ASAP7   pair, final, GDS     +59.4 ps     0            +55.0 ps     0         0           72.9 um2      862
-   35   IHP     final, GDS, fill     +0.304 ns    0            +0.049 ns    7         0           939,676 um2   61,212
-   35   IHP     pair, final, GDS     +0.156 ns    0            +0.192 ns    11        0           7,668 um2     724
-   ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ============  ======
+   ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
+   Run  Kit     Stage reached        Setup WNS    Setup TNS    Hold WNS     Overflow  Violations  Cell area       Cells
+   ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
+   01   ASAP7   power grid, stopped  n/a          n/a          n/a          n/a       n/a         5,842.8 um2     40,943
+   01   IHP     power grid           n/a          n/a          n/a          n/a       n/a         746,909 um2     50,990
+   02   ASAP7   global route         +19.7 ps     0            +8.3 ps      990       n/a         6,742.6 um2     44,318
+   02   IHP     global route         -0.034 ns    -0.140 ns    +0.052 ns    2         n/a         906,964 um2     58,049
+   03   ASAP7   detailed route       +52.8 ps     0            -27.6 ps     0         0           6,758.8 um2     44,496
+   04   ASAP7   detailed route       +63.9 ps     0            -28.1 ps     0         0           6,779.5 um2     44,765
+   05   IHP     global route         -0.021 ns    -0.058 ns    +0.004 ns    2         n/a         906,717 um2     57,954
+   06   IHP     global route         -0.135 ns    -0.774 ns    +0.027 ns    0         n/a         908,564 um2     58,151
+   07   IHP     final, GDS           +0.018 ns    0            +0.040 ns    0         0           906,286 um2     58,049
+   08   ASAP7   final, GDS           +63.9 ps     0            +8.0 ps      0         0           6,769.1 um2     44,646
+   09   ASAP7   final, GDS           +38.6 ps     0            +8.0 ps      0         0           6,803.7 um2     44,765
+   09   IHP     final, GDS           -0.180 ns    -0.898 ns    +0.040 ns    1         0           912,382 um2     59,015
+   10   IHP     detailed route       -0.181 ns    -0.905 ns    +0.040 ns    1         0           922,483 um2     60,572
+   11   IHP     detailed route       -0.092 ns    -0.460 ns    +0.036 ns    2         0           919,106 um2     59,966
+   12   ASAP7   final                +65.5 ps     0            +8.1 ps      0         0           6,849.1 um2     45,743
+   12   IHP     final                +0.087 ns    0            +0.076 ns    1         0           924,694 um2     60,100
+   13   ASAP7   final, GDS           +35.7 ps     0            +8.3 ps      0         0           6,834.9 um2     45,556
+   13   IHP     final, GDS           +0.176 ns    0            +0.083 ns    1         0           924,711 um2     60,102
+   14   ASAP7   final, GDS           +23.2 ps     0            +8.1 ps      1         0           6,827.6 um2     45,505
+   14   IHP     final, GDS           +0.246 ns    0            +0.079 ns    1         0           928,096 um2     60,332
+   15   ASAP7   final, GDS           +24.8 ps     0            +8.1 ps      1         0           6,858.3 um2     45,509
+   16   ASAP7   final, GDS           +29.2 ps     0            +8.4 ps      not kept  0           6,818.3 um2     45,132
+   17   ASAP7   final, GDS           +30.3 ps     0            +8.1 ps      1         0           6,825.8 um2     45,266
+   17   IHP     final, GDS           +0.175 ns    0            +0.077 ns    1         0           923,994 um2     59,773
+   18   ASAP7   pair, global route   +80.1 ps     0            +56.0 ps     0         stopped     n/a             836
+   18   IHP     pair, final, GDS     +0.624 ns    0            +0.207 ns    1         0           n/a             730
+   19   ASAP7   pair, final, GDS     +68.9 ps     0            +53.0 ps     0         0           n/a             817
+   19   IHP     pair, final, GDS     +0.526 ns    0            +0.206 ns    not kept  0           n/a             855
+   20   ASAP7   pair, final, GDS     +37.9 ps     0            +62.9 ps     0         0           71.8 um2        895
+   20   IHP     pair, final, GDS     +0.092 ns    0            +0.290 ns    2         0           7,655 um2       720
+   21   IHP     final                +0.191 ns    0            +0.069 ns    2         0           937,009 um2     60,479
+   22   IHP     final                +0.183 ns    0            +0.048 ns    2         0           936,827 um2     60,708
+   23   IHP     final                +0.240 ns    0            +0.076 ns    0         0           931,317 um2     60,669
+   24   IHP     final                +0.223 ns    0            +0.065 ns    2         0           935,799 um2     60,525
+   25   IHP     final                +0.206 ns    0            +0.074 ns    0         0           934,692 um2     61,044
+   26   IHP     final                +0.280 ns    0            +0.068 ns    0         0           923,127 um2     59,536
+   27   IHP     final                +0.182 ns    0            +0.087 ns    1         0           929,080 um2     59,798
+   28   IHP     final                +0.187 ns    0            +0.059 ns    0         0           933,048 um2     60,675
+   29   IHP     final                +0.227 ns    0            +0.063 ns    1         0           938,952 um2     61,478
+   30   IHP     final, GDS, fill     +0.254 ns    0            +0.077 ns    1         0           928,374 um2     59,791
+   30   IHP     pair, GDS, fill      +0.094 ns    0            +0.288 ns    2         0           7,677 um2       722
+   31   ASAP7   final, GDS           +26.8 ps     0            +8.0 ps      1         0           6,857.7 um2     44,651
+   31   IHP     final                -0.550 ns    -103.2 ns    +0.031 ns    14        0           954,795 um2     62,135
+   32   ASAP7   final, GDS           +23.3 ps     0            +8.1 ps      1         0           6,833.3 um2     44,657
+   32   IHP     final                +0.190 ns    0            +0.074 ns    7         0           936,267 um2     60,866
+   33   ASAP7   final, not kept      -17.2 ps     -81.6 ps     +8.2 ps      1         0           6,896.8 um2     45,042
+   33   IHP     final, not kept      -0.430 ns    -14.95 ns    +0.070 ns    1         0           935,946 um2     61,064
+   34   ASAP7   pair, final, GDS     +59.4 ps     0            +55.0 ps     0         0           72.9 um2        862
+   35   IHP     final, GDS, fill     +0.304 ns    0            +0.049 ns    7         0           939,676 um2     61,212
+   35   IHP     pair, final, GDS     +0.156 ns    0            +0.192 ns    11        0           7,668 um2       724
+   36   ASAP7   ECO, final, GDS      +23.2 ps     0            +8.1 ps      4         0           7,130.2 um2     46,943
+   37   ASAP7   ECO, final, GDS      +15.7 ps     0            +8.1 ps      1         0           7,131.9 um2     47,022
+   38   IHP     ECO, final, GDS      -2.069 ns    -71.79 ns    +0.056 ns    90        0           996,158 um2     65,239
+   39   IHP     ECO, final           -1.075 ns    -43.10 ns    +0.042 ns    18        0           994,578 um2     65,477
+   40   IHP     ECO, patch, stopped  n/a          n/a          n/a          n/a       n/a         n/a             n/a
+   41   IHP     ECO, final           -2.390 ns    -217.3 ns    +0.055 ns    127       0           1,001,866 um2   66,019
+   42   IHP     ECO, final, GDS      -0.370 ns    -3.471 ns    +0.058 ns    4         0           992,001 um2     65,207
+   43   IHP     ECO, final           -0.705 ns    -8.504 ns    +0.055 ns    6         0           990,249 um2     65,059
+   44   IHP     ECO, final           -0.414 ns    -5.104 ns    +0.054 ns    38        0           992,263 um2     65,238
+   ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
 on the reset pins, which this flow's free ``scan_mode`` opens (record *Runs 05
@@ -113,6 +122,17 @@ views*). Run 32 gives the ASAP7 block and run 34 the ASAP7 pair handed to
 sign-off. Run 35 is run 32's IHP block with the decap cells and fill of run
 30, and the IHP pair on it.
 
+Runs 36 to 44 are release 1.1's ECO on the routed blocks of runs 32 and 35
+(record *Release 1.1: the error power ECO*), where the overflow column counts
+the congested edges of the incremental global route. Run 36 copied cones that
+reused release gates, whose nets the layout had inverted, and was not kept;
+run 37 reuses register outputs and ports only and is the ASAP7 block handed
+to sign-off. Runs 38 to 44 are the IHP block: placed by wire length (38), held
+to the slicer's rows (39), held to the slicer's box with its registers, which
+found too few wide gaps and stopped (40), its gates alone in the box (41),
+and the box with its decap cells freed at margins of 150 um (42), 100 um (43)
+and 200 um (44). Run 42 is the IHP block handed to sign-off.
+
 The runs that decided something have their own records, which are listed in
 the following table by title.
 
@@ -143,6 +163,7 @@ the following table by title.
    Run 30: IHP fill and density                               Decap cells and metal fill of the IHP block and pair, and the fill's timing
    Runs 31 to 35: clock margin, scan enable and corner views  The clock margin and its pin checks, shift-mode timing, views at corner RC
    Release 1.0: clean rebuild and hand-off views              make signoff from a clean checkout of the release, hand-off folders, CI
+   Release 1.1: the error power ECO                           The functional ECO, its cone copy, frozen figures and the IHP setup miss
    =========================================================  ===============================================================================
 
 2. Final layouts

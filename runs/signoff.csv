@@ -47,6 +47,22 @@ irc_ihp,setup_slack_ns,0.327326
 irc_ihp,synth_cells,51115
 irc_ihp,timed_endpoints,33712
 irc_ihp,wire_length_um,2.71245e+06
+irc_ihp_eco,bench_cycles,62301
+irc_ihp_eco,bench_symbol_cycles,8
+irc_ihp_eco,bench_update_cycles,32
+irc_ihp_eco,cell_area_um2,992089
+irc_ihp_eco,core_area_um2,1.54593e+06
+irc_ihp_eco,die_area_um2,1.58493e+06
+irc_ihp_eco,excepted_endpoints,10
+irc_ihp_eco,exceptions,5
+irc_ihp_eco,hold_slack_ns,0.029199
+irc_ihp_eco,max_delays_ns,5.208
+irc_ihp_eco,period_ns,5.208
+irc_ihp_eco,power_mw,91.9106
+irc_ihp_eco,setup_slack_ns,-0.51415
+irc_ihp_eco,synth_cells,53504
+irc_ihp_eco,timed_endpoints,34925
+irc_ihp_eco,wire_length_um,2.97403e+06
 pair_asap7,bench_cycles,61945
 pair_asap7,bench_symbol_cycles,8
 pair_asap7,cell_area_um2,72.9146
