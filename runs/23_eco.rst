@@ -64,6 +64,10 @@ they did.
 3. ASAP7
 ========
 
+.. image:: img/irc_asap7_eco.png
+   :width: 200
+   :alt: Routed ASAP7 block after the ECO
+
 The ASAP7 block's ECO ends in SIGNOFF PASS (28 checks). Its frozen check
 keeps pins, pin order, outline, placement and clock tree against release
 1.0's DEF, with the 543 removed start cells and the 244 added registers listed
@@ -137,6 +141,10 @@ ring's buffers.
 4. IHP
 ======
 
+.. image:: img/irc_ihp_eco.png
+   :width: 200
+   :alt: Routed IHP block after the ECO
+
 The IHP block's ECO does not close. Its patch adds 2,736 gates and 244
 registers, about 50,000 um2, to a core that keeps about 22% of its area free
 in pieces between cells and decap cells, and only some 450 row gaps take a
@@ -165,8 +173,15 @@ Run 40 stopped in legalization, since the box held no row gap wide enough for
 them up to 835 um from their gates. Run 42, whose decap cells under the box
 give way to the flops, is the IHP block handed to sign-off. Sign-off gives
 -0.514 ns of setup at the slow corner on 55 endpoints (7.8 ns in all), and
-passes bench, gate-level runs, equivalence, crossings, electrical, clocks,
-grid, IR drop, routing and LVS. Its worst setup paths at the slow corner and
+passes bench, gate-level runs, coverage, mutants, equivalence, crossings,
+electrical, clocks, grid, IR drop (0.34%), routing, LVS and DRC with the
+kit's density rules, so the freed decap cells leave Activ above its
+minimum. Its goal on nets rerouted misses the estimate, 7,385 against
+7,047, since the repair of the missing paths rerouted more. Its frozen check
+first failed on the freed decap cells listed as exceptions, which the check
+does not compare, and passes with them left out: 874 start cells removed, 277
+cells added on the clock tree (244 registers and 33 leaf buffers), none moved
+or resized. Its worst setup paths at the slow corner and
 hold paths at the fast corner, from sign-off's reports of the functional
 mode, with slack in ns::
 
