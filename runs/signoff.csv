@@ -111,3 +111,19 @@ pair_ihp,setup_slack_ns,0.139972
 pair_ihp,synth_cells,0
 pair_ihp,timed_endpoints,1386
 pair_ihp,wire_length_um,28271.7
+pair_ihp_eco,bench_cycles,61957
+pair_ihp_eco,bench_symbol_cycles,8
+pair_ihp_eco,cell_area_um2,7667.65
+pair_ihp_eco,core_area_um2,3.28032e+06
+pair_ihp_eco,die_area_um2,3.33625e+06
+pair_ihp_eco,excepted_endpoints,20
+pair_ihp_eco,exceptions,9
+pair_ihp_eco,hold_slack_ns,0.132774
+pair_ihp_eco,max_delays_ns,45.208
+pair_ihp_eco,multicycles,-3
+pair_ihp_eco,period_ns,5.208
+pair_ihp_eco,power_mw,184.694
+pair_ihp_eco,setup_slack_ns,-0.085893
+pair_ihp_eco,synth_cells,0
+pair_ihp_eco,timed_endpoints,1386
+pair_ihp_eco,wire_length_um,28271.7
