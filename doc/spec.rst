@@ -116,6 +116,13 @@ density (Loches-IRC integration notes, section 8 Fill and density). Sign-off's s
 49,474 cells of the synthesized netlist, buffers and ties aside, against its
 bar of 1.5 times the locked size of 60,000.
 
+Release 1.1 adds the unit ``irc_error_power``, which sums the squared
+decision error of each pilot period from the slicer's registered output and
+reference, and its read entry in the register file (Loches-IRC interface
+specification, section 7.5). It is brought into the routed blocks by an ECO
+with spare cells, which adds 2,908 cells to the ASAP7 block and 4,869 to the
+IHP block (record *Release 1.1: the error power ECO*).
+
 3. Data flow
 ============
 
