@@ -214,7 +214,36 @@ the synthesized one, which the cone tool can check by simulating the routed
 netlist too. The read data cones would then copy only the part that the new
 address adds.
 
-5. Not run or open
+5. Project checks
+=================
+
+The project's own checks ran on the ECO's layouts and the patched RTL with
+the following results.
+
+.. table:: Project checks of release 1.1
+
+   ==============================  ==========================================================
+   Check                           Result
+   ==============================  ==========================================================
+   ``make eco-scan``               SCAN PASS on both blocks, 7,774 (ASAP7) and 6,905 (IHP)
+                                   scan flops in 8 chains, the added flops in chains 1 to 5
+                                   (ASAP7) and 0 to 2 (IHP)
+   ``make eco-xcheck``             XCHECK PASS on both products' patched RTL
+   ``make eco-clocks``             CLOCKS PASS: ASAP7 insertion 163 ps, skew 45 ps; IHP
+                                   1.53 ns and 0.32 ns at the slow corner
+   ``make eco-budgets``            BUDGETS PASS on the ECO's arrival tables and pair budgets
+   ``make eco-equiv-final``        Both routed netlists EQUIVALENT to the patched RTL, and
+                                   both patched release netlists too
+   ``make eco-flat``               FLAT PASS on ASAP7 in both modes; FLAT FAIL on IHP in
+                                   ``func``, where both analyses miss the ready outputs'
+                                   budgets, and ``shift`` was not reached
+   ``make eco-clock-pins``         CLOCK PINS PASS on both pairs
+   ``make eco-fill-timing``        FILL TIMING FAIL: -0.347 ns without fill, -0.509 ns with
+   ``make eco-pair-ring``          RING KEPT for the DEF, netlist and parasitics of both rings
+   Hand-off manifests              MANIFEST PASS, 12 views each, in ``build/eco/handoff``
+   ==============================  ==========================================================
+
+6. Not run or open
 ==================
 
 The following items were run and missed, or were not run, in this release.
@@ -227,7 +256,8 @@ The following items were run and missed, or were not run, in this release.
   routed database byte for byte (a 'tool:' row each). ``make eco-pair-ring``
   stands in for it and was seen to fail on a DEF with one cell moved.
 - The ASAP7 block's DRC windows were drawn again with seeds 2 to 20 on the
-  ECO's layout (``make eco-drc-draws``), DRAWS_RESULT. The ASAP7 pair's 39
+  ECO's layout (``make drc-draws-irc_asap7_eco``): every draw passed, and
+  with the whole run's draw they reached all 126 windows. The ASAP7 pair's 39
   further draws were not run, since they take about two hours; the pair's
   DRC takes the blocks as black boxes and its ring is release 1.0's.
 - Sign-off's mutant check passed at its own draw on the ECO's ASAP7
