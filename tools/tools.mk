@@ -49,6 +49,7 @@ EQUIV_ROOT   ?= build/eqcheck
 SIGNOFF_ROOT ?= build/signoff
 
 synth_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth/$(patsubst %_eco,%,$(1)),$(SYNTH_ROOT)/$(1))
+synth_sdc = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth_constraints/irc_synth.sdc,constraints/$(call config_block,$(1))_flow.sdc)
 equiv_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/eqcheck/$(patsubst %_eco,%,$(1)),$(EQUIV_ROOT)/$(1))
 
 # ----------------------------------------------------------------------------
@@ -58,11 +59,11 @@ equiv_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/eqcheck/$(patsubst %_eco,%,
 # config
 define synth_rules
 $(call synth_dir,$(1))/$(call config_top,$(1)).v: tools/synth.tcl $(call design_file,$(1)) \
-        $(call config_files,$(1)) $(wildcard constraints/*.sdc)
+        $(call config_files,$(1)) $(wildcard constraints/*.sdc) $(call synth_sdc,$(1))
 	@mkdir -p $(call synth_dir,$(1))
 	@echo "synthesis of $(1)"
 	@$(SYNTH_TOOL) tools/synth.tcl -kit $(call config_kit,$(1)) -top $(call config_top,$(1)) \
-	    -out $(call synth_dir,$(1)) -threads $(THREADS) -sdc constraints/$(call config_block,$(1))_flow.sdc \
+	    -out $(call synth_dir,$(1)) -threads $(THREADS) -sdc $(call synth_sdc,$(1)) \
 	    $(addprefix -liberty ,$(KIT_LIBS_$(call config_kit,$(1)))) \
 	    $(addprefix -lef ,$(KIT_LEFS_$(call config_kit,$(1)))) \
 	    $(addprefix -define ,$(call config_defines,$(1))) \
