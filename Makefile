@@ -386,13 +386,22 @@ $(foreach config,$(ECO_BLOCKS),$(eval $(call equiv_rules,$(config),$(or $(EQUIV_
 .PHONY: eco-cones eco-constraints
 eco-cones: $(foreach kit,$(KITS),$(ECO_CONES)/irc_$(kit)/patch.json)
 
+# Synthesis constraints of the ECO: the release's block constraints and the
+# ECO's own, in one folder, since synthesis reads only the SDC's folder
+ECO_SYNTH_SDC = $(ECO_ROOT)/synth_constraints
+$(ECO_SYNTH_SDC)/irc_synth.sdc: eco/constraints/irc_synth.sdc $(wildcard constraints/*.sdc)
+	rm -rf $(ECO_SYNTH_SDC)
+	@mkdir -p $(ECO_SYNTH_SDC)
+	cp constraints/*.sdc $(ECO_SYNTH_SDC)/
+	cp eco/constraints/irc_synth.sdc $@
+
 # The pair's constraints with the ECO's own arrival tables
 ECO_SDC = $(ECO_ROOT)/constraints
 eco-constraints:
 	rm -rf $(ECO_SDC)
 	@mkdir -p $(ECO_SDC)
 	cp constraints/*.sdc $(ECO_SDC)/
-	cp eco/constraints/*.sdc $(ECO_SDC)/
+	cp eco/constraints/irc_kit.sdc $(ECO_SDC)/
 
 # The ECO's layouts: both blocks from release 1.0's routed databases, then
 # both pairs, whose rings stay as released, on the ECO's blocks
