@@ -851,12 +851,41 @@ def sweep(design, released_nets):
 # Patch from the patched netlist's cones
 # ----------------------------------------------------------------------------
 
+GATE_TABLES = {"and": (2, 0b1000), "or": (2, 0b1110), "inv": (1, 0b01)}
+
+
+def gate_masters(design):
+    """The patched netlist's most used master for each gate that a term needs"""
+    usage = Counter(instance.master for instance in design.netlist.instances.values())
+    found = {}
+    for function, (count, table) in GATE_TABLES.items():
+        candidates = []
+        for master, uses in usage.items():
+            cell = design.library.cells[master]
+            if cell.kind != "comb" or len(cell.inputs) != count or len(cell.outputs) != 1:
+                continue
+            values = (0b1100, 0b1010)[:count] if count == 2 else (0b10,)
+            if cell.functions[cell.outputs[0]](*values) & ((1 << (1 << count)) - 1) == table:
+                candidates.append((-uses, master))
+        if not candidates:
+            fail(f"the patched netlist uses no {function} gate that a term could take")
+        master = min(candidates)[1]
+        cell = design.library.cells[master]
+        found[function] = (master, list(cell.inputs), cell.outputs[0])
+    return found
+
+
 class PatchBuilder:
-    def __init__(self, release, patched, comparison, minimum_ones, reuse_gates):
+    def __init__(self, release, patched, comparison, minimum_ones, reuse_gates, rectify):
         self.release = release
         self.patched = patched
         self.comparison = comparison
         self.minimum_ones = minimum_ones
+        self.rectify = rectify
+        self.terms = []
+        self.term_cache = {}
+        self.rectified = {}
+        self.masters = gate_masters(patched.design) if rectify else {}
         self.new_registers = set(comparison["new"])
         self.references = {}
         self.copies = {}
@@ -1008,6 +1037,152 @@ class PatchBuilder:
             stack.pop()
         return self.references[start]
 
+    def cone_costs(self, start, limit=64):
+        """Nets of a patched net's fan-in cone, each with the gates that copying it takes"""
+        design = self.patched.design
+        order = []
+        seen = set()
+        stack = [start]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            kind, name, pin = design.driver[net]
+            if kind == "const":
+                continue
+            order.append(net)
+            if kind == "assign":
+                stack.append(name)
+            elif kind == "cell" and design.cell(name).kind == "comb":
+                instance = design.netlist.instances[name]
+                stack.extend(instance.pins[input_pin] for input_pin in design.cell(name).inputs)
+        costs = {}
+        for net in order:
+            cells = set()
+            stack = [net]
+            while stack and len(cells) <= limit:
+                current = stack.pop()
+                kind, name, pin = design.driver[current]
+                if kind == "assign":
+                    stack.append(name)
+                elif kind == "cell" and design.cell(name).kind == "comb" and design.cell(name).inputs \
+                        and name not in cells:
+                    cells.add(name)
+                    instance = design.netlist.instances[name]
+                    stack.extend(instance.pins[input_pin] for input_pin in design.cell(name).inputs)
+            costs[net] = len(cells)
+        return costs
+
+    def term(self, name, pin):
+        """A cube of literals that turns the release pin's function into the patched one
+
+        Where the patched function only adds ones to the release function
+        (p = r | m), a cube c with m <= c <= p gives p = r | c; where it only
+        removes ones (p = r & ~m), a cube with m <= c <= ~p gives p = r & ~c.
+        The literals are nets of the patched cone, register outputs and ports
+        first and then gates by the size of the cone that each would copy.
+        The release pin keeps its own net and gates, and the patch adds the
+        cube and one gate in front of the register."""
+        mask = self.patched.stimulus.mask
+        release_value = self.release.points(name)[pin]
+        patched_value = self.patched.points(name)[pin]
+        if release_value & ~patched_value & mask == 0:
+            mode, missing, allowed = "or", patched_value & ~release_value & mask, patched_value & mask
+        elif patched_value & ~release_value & mask == 0:
+            mode, missing, allowed = "and", release_value & ~patched_value & mask, ~patched_value & mask
+        else:
+            return None
+        if missing.bit_count() < self.minimum_ones:
+            return None
+        instance = self.patched.design.netlist.instances[name]
+        costs = self.cone_costs(instance.pins[pin])
+        candidates = []
+        for net, cost in costs.items():
+            value = self.patched.signature(net)
+            if missing & ~value == 0:
+                candidates.append((cost, net, True, value))
+            elif missing & value == 0:
+                candidates.append((cost, net, False, ~value & mask))
+        candidates.sort(key=lambda literal: (literal[0], literal[1]))
+
+        def cube(chosen):
+            value = mask
+            for literal in chosen:
+                value &= literal[3]
+            return value
+
+        # Cheapest literals until the cube fits, then drop the dearest that it can spare
+        kept = []
+        value = mask
+        for literal in candidates:
+            if value & ~allowed == 0:
+                break
+            kept.append(literal)
+            value &= literal[3]
+        if not kept or value & ~allowed:
+            return None
+        for literal in sorted(kept, key=lambda literal: (-literal[0], literal[1])):
+            trial = [other for other in kept if other is not literal]
+            if trial and cube(trial) & ~allowed == 0:
+                kept = trial
+        return {"mode": mode, "missing": missing.bit_count(),
+                "literals": [(net, positive) for cost, net, positive, _ in sorted(kept, key=lambda literal: literal[1])],
+                "copied": sum(literal[0] for literal in kept)}
+
+    def gate(self, function, inputs):
+        """Reference for the output of an added gate, shared between equal uses"""
+        key = (function, tuple(json.dumps(reference, sort_keys=True) for reference in inputs))
+        if key in self.term_cache:
+            return self.term_cache[key]
+        master, input_pins, output_pin = self.masters[function]
+        net = self.new_net()
+        pins = dict(zip(input_pins, inputs))
+        pins[output_pin] = {"new": net}
+        self.terms.append({"name": f"eco_term_{len(self.terms) + 1}", "master": master, "pins": pins})
+        self.term_cache[key] = {"new": net}
+        return self.term_cache[key]
+
+    def literal(self, net, positive):
+        reference = self.resolve(net)
+        return reference if positive else self.gate("inv", [reference])
+
+    def conjunction(self, references):
+        references = list(references)
+        while len(references) > 1:
+            paired = []
+            for index in range(0, len(references), 2):
+                pair = references[index:index + 2]
+                paired.append(self.gate("and", pair) if len(pair) == 2 else pair[0])
+            references = paired
+        return references[0]
+
+    def rectify_pins(self, pins):
+        """Terms for the changed pins that one cube each can rectify; the rest are copied"""
+        for name, pin in pins:
+            found = self.term(name, pin)
+            if found is not None:
+                self.rectified[(name, pin)] = found
+        if not self.rectified:
+            return {}
+
+        # Literals that every rectified pin uses form one shared cube
+        common = set.intersection(*(set(found["literals"]) for found in self.rectified.values()))
+        shared = None
+        if len(self.rectified) > 1 and len(common) > 1:
+            shared = self.conjunction(self.literal(net, positive) for net, positive in sorted(common))
+        references = {}
+        for (name, pin), found in sorted(self.rectified.items()):
+            own = [literal for literal in found["literals"] if shared is None or literal not in common]
+            parts = ([shared] if shared is not None else []) + [self.literal(net, positive) for net, positive in own]
+            cube = self.conjunction(parts)
+            present = {"pin": [name, pin]}
+            if found["mode"] == "or":
+                references[(name, pin)] = self.gate("or", [present, cube])
+            else:
+                references[(name, pin)] = self.gate("and", [present, self.gate("inv", [cube])])
+        return references
+
     def clock(self, net):
         """Clock name and reference of a patched clock net"""
         while True:
@@ -1043,6 +1218,9 @@ class PatchBuilder:
 
     def build(self, kit):
         patched_netlist = self.patched.design.netlist
+        data_pins = [(name, pin) for name, pins in sorted(self.comparison["changed"].items()) for pin in pins
+                     if pin not in self.patched.design.cell(name).clock_pins]
+        rectified = self.rectify_pins(data_pins) if self.rectify else {}
         reconnect = []
         for name, pins in sorted(self.comparison["changed"].items()):
             cell = self.patched.design.cell(name)
@@ -1050,6 +1228,8 @@ class PatchBuilder:
             for pin in pins:
                 if pin in cell.clock_pins:
                     root, reference = self.clock(instance.pins[pin])
+                elif (name, pin) in rectified:
+                    reference = rectified[(name, pin)]
                 else:
                     reference = self.resolve(instance.pins[pin])
                 reconnect.append({"instance": name, "pin": pin, "net": reference})
@@ -1079,6 +1259,7 @@ class PatchBuilder:
             pins = {pin: self.references[instance.pins[pin]] for pin in cell.inputs}
             pins.update({pin: {"new": net} for pin, net in self.copy_outputs[name].items()})
             instances.append({"name": self.copies[name], "master": instance.master, "pins": pins})
+        instances.extend(self.terms)
 
         return {"kit": kit, "instances": instances, "registers": registers,
                 "reconnect": reconnect, "remove": []}
@@ -1107,6 +1288,12 @@ def apply_patch(release_netlist, library, patch):
                 fail(f"patch names driver {name}/{pin}, which the release netlist lacks")
             if pin not in library.cells[instance.master].outputs:
                 fail(f"patch names {name}/{pin} as a driver, but it is an input")
+            return instance.pins[pin]
+        if "pin" in reference:
+            name, pin = reference["pin"]
+            instance = release_netlist.instances.get(name)
+            if instance is None or pin not in instance.pins:
+                fail(f"patch names the net on {name}/{pin}, which the release netlist lacks")
             return instance.pins[pin]
         if "port" in reference or "clock" in reference:
             port = reference.get("port", reference.get("clock"))
@@ -1190,6 +1377,13 @@ def write_report(path, arguments, comparison, check, patch, builder, stimulus, c
     masters = {entry["name"]: entry["master"] for entry in patch["registers"]}
     clocks = {entry["name"]: entry["clock"] for entry in patch["registers"]}
     lines += [f"  {name:<60} {masters[name]:<28} {clocks[name]}" for name in comparison["new"]] or ["  none"]
+    lines += ["", "1.3 Changed pins rectified by one cube (mode, patterns that differ, literals, gates copied)", ""]
+    lines += [f"  {name + '/' + pin:<62} {found['mode']:<4} {found['missing']:>6} {len(found['literals']):>3} {found['copied']:>4}"
+              for (name, pin), found in sorted(builder.rectified.items())] or ["  none"]
+    if builder.rectified:
+        common = set.intersection(*(set(found["literals"]) for found in builder.rectified.values()))
+        lines += ["", "  literals that every rectified pin uses:", ""]
+        lines += [f"    {'' if positive else '!'}{net}" for net, positive in sorted(common)] or ["    none"]
     masters = Counter(entry["master"] for entry in patch["instances"])
     lines += [
         "",
@@ -1201,6 +1395,7 @@ def write_report(path, arguments, comparison, check, patch, builder, stimulus, c
         f"release gates removed               {len(patch['remove'])}",
         f"nets added                          {builder.net_count}",
         f"release nets reused                 {sum(builder.reused.values())}",
+        f"gates of the rectifying cubes       {len(builder.terms)}",
     ]
     for kind in ("register", "port", "live gate", "swept gate"):
         lines.append(f"  driven by {kind:<25} {builder.reused[kind]}")
@@ -1246,7 +1441,7 @@ def main():
     parser.add_argument("--patch-json", required=True)
     parser.add_argument("--netlist", required=True, help="patched release netlist to write")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--words", type=int, default=512, help="64-bit words of random patterns")
+    parser.add_argument("--words", type=int, default=4096, help="64-bit words of random patterns")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--minimum-ones", type=int, default=16,
                         help="a net is reused only if its signature has this many ones and zeros")
@@ -1255,6 +1450,11 @@ def main():
     # synthesized function. Register outputs and ports always do.
     parser.add_argument("--reuse", choices=["registers", "gates"], default="registers",
                         help="release nets that a cone may stop at: register outputs and ports, or gates too")
+    # A changed pin whose new function only adds or removes ones keeps its
+    # release net and gates, and takes one added cube in front of the
+    # register; the other pins get their whole cones copied.
+    parser.add_argument("--rectify", choices=["cube", "none"], default="cube",
+                        help="rectify a changed pin by one cube of leaf literals where the signatures allow")
     arguments = parser.parse_args()
 
     times = []
@@ -1290,7 +1490,8 @@ def main():
             fail(f"output port(s) {comparison['outputs'][:5]} change; the patch reconnects register pins only")
 
         # Patch
-        builder = PatchBuilder(release, patched, comparison, arguments.minimum_ones, arguments.reuse == "gates")
+        builder = PatchBuilder(release, patched, comparison, arguments.minimum_ones, arguments.reuse == "gates",
+                               arguments.rectify == "cube")
         patch = builder.build(arguments.kit)
         staged, released = apply_patch(release_netlist, library, patch)
         patch["remove"] = sorted(sweep(Design(staged, library), released))

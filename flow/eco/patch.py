@@ -9,7 +9,7 @@ import json
 import re
 import sys
 
-REFERENCES = ("new", "driver", "port", "const", "clock")
+REFERENCES = ("new", "driver", "pin", "port", "const", "clock")
 SECTIONS = ("instances", "registers", "reconnect", "remove")
 
 
@@ -65,6 +65,10 @@ def reference(value, where, nets):
         master, connections = nets[name]
         others = " ".join("%s %s" % (word(other), word(net)) for other, net in connections if other != pin)
         return "{driver %s %s %s %s {%s}}" % (word(name), word(pin), word(dict(connections)[pin]), word(master), others)
+    if kind == "pin":
+        if not isinstance(target, list) or len(target) != 2:
+            raise PatchError("%s: a pin is [instance, input pin]" % where)
+        return "{pin %s %s}" % (word(target[0]), word(target[1]))
     if kind == "const":
         if target not in (0, 1):
             raise PatchError("%s: a constant is 0 or 1" % where)

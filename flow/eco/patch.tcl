@@ -19,12 +19,19 @@ set referenced [dict create]
 foreach entry [concat $patch(instances) $patch(registers)] {
     dict for {pin reference} [dict get $entry pins] {
         if {[lindex $reference 0] eq "const"} { incr constants }
-        if {[lindex $reference 0] in {new driver port}} { dict set referenced $reference 1 }
+        if {[lindex $reference 0] in {new driver pin port}} { dict set referenced $reference 1 }
     }
 }
 foreach entry $patch(reconnect) {
     if {[lindex [dict get $entry net] 0] eq "const"} { incr constants }
     dict set referenced [dict get $entry net] 1
+}
+set passed_buffers [dict create]
+dict for {reference flag} $referenced {
+    if {[lindex $reference 0] ne "pin"} continue
+    foreach name [lindex [pin_source [lindex $reference 1] [lindex $reference 2]] 1] {
+        dict set passed_buffers $name 1
+    }
 }
 # A gate that the patch removes may be gone already, taken out by the
 # flow's repair.
@@ -55,10 +62,11 @@ figure estimate_tie_cells         [expr {$constants + $clusters}]
 figure estimate_leaf_buffers_max  $leaf_buffers
 figure estimate_cells_added_max   [expr {[llength $patch(instances)] + $registers + $clusters * ($spare_gates + 1) + $constants + $leaf_buffers}]
 figure estimate_fill_removed      $fill
-figure estimate_dead_gates_min    [expr {[llength $patch(remove)] - $absent}]
-figure estimate_cells_removed_min [expr {$fill + [llength $patch(remove)] - $absent}]
+figure estimate_passed_buffers    [dict size $passed_buffers]
+figure estimate_dead_gates_min    [expr {[llength $patch(remove)] - $absent + [dict size $passed_buffers]}]
+figure estimate_cells_removed_min [expr {$fill + [llength $patch(remove)] - $absent + [dict size $passed_buffers]}]
 # Each register adds a scan link, its enable and clock pins; each cluster its tie net.
-figure estimate_nets_to_reroute   [expr {[dict size $referenced] + [llength $patch(reconnect)] + $removed_nets + 4 * $registers + $clusters + $constants}]
+figure estimate_nets_to_reroute   [expr {[dict size $referenced] + [llength $patch(reconnect)] + $removed_nets + [dict size $passed_buffers] + 4 * $registers + $clusters + $constants}]
 
 # ----------------------------------------------------------------------------
 # Fill and start cells
@@ -138,7 +146,7 @@ foreach name $patch(remove) {
     dict set doomed [$inst getName] 1
 }
 set removed 0
-set swept {}
+set swept [sweep_dead_logic]
 while {1} {
     set cells [dict create]
     foreach name [dict keys $doomed] {

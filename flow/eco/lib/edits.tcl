@@ -103,10 +103,11 @@ proc signal_output {inst} {
 # Patch references
 # ----------------------------------------------------------------------------
 
-# Net of a reference {new NAME}, {driver CELL PIN NET MASTER PINS} or {port
-# NAME}, where NET, MASTER and the PINS' nets are the driver's in the
-# release's synthesized netlist. Constants and clocks are connected by their
-# own steps.
+# Net of a reference {new NAME}, {driver CELL PIN NET MASTER PINS}, {pin
+# CELL PIN} or {port NAME}, where NET, MASTER and the PINS' nets are the
+# driver's in the release's synthesized netlist, and a pin names the net on
+# a cell's input before the patch reconnects it. Constants and clocks are
+# connected by their own steps.
 proc reference_net {reference} {
     lassign $reference kind name pin synthesized master connections
     switch $kind {
@@ -135,6 +136,9 @@ proc reference_net {reference} {
             }
             return [copy_driver $name $pin $master $connections]
         }
+        pin {
+            return [lindex [pin_source $name $pin] 0]
+        }
         port {
             set bterm [[ord::get_db_block] findBTerm $name]
             if {$bterm eq "NULL"} { error "patch port $name is not a port of the block" }
@@ -142,6 +146,27 @@ proc reference_net {reference} {
         }
     }
     error "reference $reference has no net of its own"
+}
+
+# Net of the logic behind a cell's input, and the buffers passed on the way:
+# a buffer that drives this pin alone, such as a hold cell of the release,
+# adds no function, and a gate that the patch puts in front of the pin
+# takes the net ahead of it. The buffers then lose their load and are swept.
+proc pin_source {name pin} {
+    set inst [find_cell $name]
+    if {$inst eq ""} { error "patch pin $name/$pin is not in the layout" }
+    set net [[pin_of $inst $pin] getNet]
+    if {$net eq "NULL"} { error "patch pin $name/$pin has no net" }
+    set passed {}
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} break
+        lassign [net_driver $net] kind driver
+        if {$kind ne "cell" || ![is_buffer_master [[$driver getMaster] getName]]} break
+        lappend passed [$driver getName]
+        set net [[buffer_input $driver] getNet]
+    }
+    return [list $net $passed]
 }
 
 # An input port feeds the block through its port buffer, which repair may
