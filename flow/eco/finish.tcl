@@ -66,9 +66,10 @@ report_corner_slacks routed_
 # A release net that gained the patch's loads slows the release's own paths
 # through it: on IHP the core reset's first stage, which the read
 # multiplexer now reads, left br1_tready 17 ps short. Where a release load of
-# such a net has less setup slack than the margin, the patch's loads move
-# behind a buffer of their own, so that the release's loads see one pin
-# more.
+# such a net has less setup slack than the margin, or the net's driver is
+# one that the kit names, the patch's loads move behind a buffer of their
+# own, beside the driver, so that the release's loads see one pin more and
+# no more wire. The repairs leave the named drivers' nets alone.
 set setup_margin [expr {$kit(routed_setup_margin) ne "" ? $kit(routed_setup_margin) : $kit(setup_margin)}]
 set shared [dict create]
 foreach name [dict keys $added] {
@@ -80,6 +81,8 @@ foreach name [dict keys $added] {
         dict lappend shared $net $iterm
     }
 }
+set split_drivers [expr {[info exists eco(split_drivers)] ? $eco(split_drivers) : {}}]
+set forced_nets {}
 set split 0
 set pins [net_pins]
 set states [cell_states]
@@ -91,9 +94,20 @@ dict for {net loads} $shared {
         set pin_slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
         if {$pin_slack ne "" && ($slack eq "" || $pin_slack < $slack)} { set slack $pin_slack }
     }
-    if {$slack eq "" || $slack >= $setup_margin} continue
+    lassign [net_driver $net] kind driver
+    set forced 0
+    foreach pattern $split_drivers {
+        if {[string match $pattern [$driver getName]]} { set forced 1 }
+    }
+    if {$forced} {
+        lappend forced_nets $net
+    } elseif {$slack eq "" || $slack >= $setup_margin} {
+        continue
+    }
+    # The buffer goes beside the driver, so that the patch's wire leaves the release net
+    set location [cell_centre $driver]
     insert_buffer -buffer_cell $kit(port_buffer) -load_pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
-        -buffer_name eco_split_$split -net_name eco_split_net_$split
+        -location $location -buffer_name eco_split_$split -net_name eco_split_net_$split
     incr split
 }
 legalize $places
@@ -116,7 +130,9 @@ if {[dict size $misses]} {
     set pins [net_pins]
     set states [cell_states]
     global_route -start_incremental
+    foreach net $forced_nets { $net setDoNotTouch 1 }
     repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_buffer_removal {*}$eco(setup_repair_args)
+    foreach net $forced_nets { $net setDoNotTouch 0 }
     limit_fast_cells
     legalize $places
     incr rerouted [route_edits $pins $states "setup repair"]
@@ -137,7 +153,9 @@ set pins [net_pins]
 set states [cell_states]
 global_route -start_incremental
 set held [hold_nets [concat [dict keys $added] [new_cells $before]]]
+foreach net $forced_nets { $net setDoNotTouch 1 }
 repair_design -slew_margin $eco(limit_margin_pct) -cap_margin $eco(limit_margin_pct)
+foreach net $forced_nets { $net setDoNotTouch 0 }
 release_nets $held
 legalize $places
 incr rerouted [route_edits $pins $states "limit repair"]

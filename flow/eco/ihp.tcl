@@ -49,6 +49,13 @@ set eco(anchor_cones)   {u_error_power.*}
 set eco(anchor_sources) {u_slicer.*}
 set eco(anchor_margin)  150.0
 
+# The core reset gates the ready and valid outputs, whose pair budgets
+# leave about 0.27 ns less than the block's. Its nets hand the patch's loads
+# to a buffer of their own, and setup repair leaves them alone: repair had
+# put two inverters behind the synchronizer, ahead of the release's loads,
+# and the pair's budgets then missed by up to 0.19 ns.
+set eco(split_drivers) {u_core_reset.*}
+
 # Setup repair ends with its last gasp, which sizes the patch's deep
 # squaring paths once more after buffering
 set eco(setup_repair_args) {}
