@@ -23,26 +23,27 @@ start  = "build/pnr/irc_asap7/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and connects the added registers to the clock tree"
 
-# Bounds from the patch stage's estimates, made before the layout run
+# Bounds from the patch stage's estimates, made before the sign-off run
 # (record *Release 1.1: the error power ECO*): the patch's cells, registers,
-# spares and ties, 2,697, and 15% more for repair buffers; the patch's 507
-# dead gates and 10% more for cells swept with them; the nets that the patch
-# touches.
+# spares and ties, 2,236, and 15% more for repair buffers; the buffers that
+# the rectifying gates pass, 1, and 10% more for cells swept with them; the
+# nets that the patch touches, 3,116, and two for each repair buffer
+# allowed. Each is rounded up.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 3100
+max    = 2600
 
 [[goal]]
 figure = "cells_removed"
-max    = 560
+max    = 10
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 6396
+max    = 3900
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -31,27 +31,28 @@ start  = "build/pnr/irc_ihp/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO adds the error power logic and spare cells in sites freed by removing filler cells, and decap cells in the box that holds the error power pipeline, and connects the added registers to the clock tree"
 
-# Bounds from the patch stage's estimates of this run, made before placement
+# Bounds from the patch stage's estimates, made before the sign-off run
 # (record *Release 1.1: the error power ECO*): the patch's cells, registers,
-# spares, ties and at most one leaf buffer a register, 4,152, and 25% more
-# for repair buffers; the patch's dead gates with those swept with them, 874,
-# and 10% more (the check does not count the decap cells freed under the
-# anchor box); the nets that the patch touches.
+# spares, ties and at most one leaf buffer a register, 3,758, and 25% more
+# for repair buffers; the hold buffers that the rectifying gates pass, 52,
+# and 10% more for cells swept with them (the check does not count the
+# decap cells freed under the anchor box); the nets that the patch touches,
+# 4,080, and two for each repair buffer allowed. Each is rounded up.
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 5200
+max    = 4700
 
 [[goal]]
 figure = "cells_removed"
-max    = 960
+max    = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 7047
+max    = 6000
 
 # ----------------------------------------------------------------------------
 # Modes

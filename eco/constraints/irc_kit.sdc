@@ -37,8 +37,8 @@ if {$::irc::kit eq "asap7"} {
     # and as its layout plans it, by corner. scripts/pair_budgets.py writes
     # the measured tables (make budgets-write) and checks them (make budgets).
     array set ::irc::block_arrival {
-        clk,slow         140.0  clk,typical      105.8  clk,fast          86.9
-        reg_clk,slow      69.3  reg_clk,typical   52.4  reg_clk,fast      43.1
+        clk,slow         139.6  clk,typical      105.6  clk,fast          86.7
+        reg_clk,slow      69.2  reg_clk,typical   52.3  reg_clk,fast      43.0
     }
     array set ::irc::planned_ring {slow 75.0 fast 45.0}
     array set ::irc::ring_arrival {
@@ -64,8 +64,8 @@ if {$::irc::kit eq "asap7"} {
     set ::irc::load                 0.010
 
     array set ::irc::block_arrival {
-        clk,slow          1.339  clk,typical       0.855  clk,fast          0.584
-        reg_clk,slow      0.665  reg_clk,typical   0.426  reg_clk,fast      0.293
+        clk,slow          1.339  clk,typical       0.855  clk,fast          0.585
+        reg_clk,slow      0.662  reg_clk,typical   0.424  reg_clk,fast      0.292
     }
     array set ::irc::planned_ring {slow 0.300 fast 0.140}
     array set ::irc::ring_arrival {
