@@ -20,6 +20,11 @@ $(PNR_DIR)/8_eco.odb: $(foreach file,final.odb final.def final.v final.spef,$(PA
 	cp $(PAIR_START_DIR)/final.odb $(PNR_DIR)/final.odb
 	cp $(PAIR_START_DIR)/final.odb $@
 
+# The ring's clock arrival at the blocks follows the ECO's block views, whose
+# clock pins carry the added registers' leaves, though the ring's database
+# does not change.
+$(foreach corner,slow typical fast,$(PNR_DIR)/arrival_$(corner).figures.tcl): $(PAIR_VIEWS)
+
 else
 
 # The released layout that the ECO starts from, read and never written, and

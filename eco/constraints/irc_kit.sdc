@@ -42,8 +42,8 @@ if {$::irc::kit eq "asap7"} {
     }
     array set ::irc::planned_ring {slow 75.0 fast 45.0}
     array set ::irc::ring_arrival {
-        clk,slow          65.5  clk,typical       48.0  clk,fast          38.6
-        reg_clk,slow      68.1  reg_clk,typical   49.3  reg_clk,fast      38.8
+        clk,slow          65.8  clk,typical       48.2  clk,fast          38.8
+        reg_clk,slow      68.2  reg_clk,typical   49.3  reg_clk,fast      38.8
     }
 
 # ----------------------------------------------------------------------------
