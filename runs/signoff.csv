@@ -18,19 +18,19 @@ irc_asap7,wire_length_um,214148
 irc_asap7_eco,bench_cycles,62301
 irc_asap7_eco,bench_symbol_cycles,8
 irc_asap7_eco,bench_update_cycles,16
-irc_asap7_eco,cell_area_um2,7131.88
+irc_asap7_eco,cell_area_um2,7126.62
 irc_asap7_eco,core_area_um2,11521.5
 irc_asap7_eco,die_area_um2,11999.8
 irc_asap7_eco,excepted_endpoints,14
 irc_asap7_eco,exceptions,5
-irc_asap7_eco,hold_slack_ns,0.00748
+irc_asap7_eco,hold_slack_ns,0.007496
 irc_asap7_eco,max_delays_ns,1
 irc_asap7_eco,period_ns,1
-irc_asap7_eco,power_mw,23.2673
-irc_asap7_eco,setup_slack_ns,0.030907
-irc_asap7_eco,synth_cells,42162
+irc_asap7_eco,power_mw,23.2488
+irc_asap7_eco,setup_slack_ns,0.03093
+irc_asap7_eco,synth_cells,42208
 irc_asap7_eco,timed_endpoints,39252
-irc_asap7_eco,wire_length_um,227340
+irc_asap7_eco,wire_length_um,225020
 irc_ihp,bench_cycles,62297
 irc_ihp,bench_symbol_cycles,8
 irc_ihp,bench_update_cycles,32
@@ -50,19 +50,19 @@ irc_ihp,wire_length_um,2.71245e+06
 irc_ihp_eco,bench_cycles,62301
 irc_ihp_eco,bench_symbol_cycles,8
 irc_ihp_eco,bench_update_cycles,32
-irc_ihp_eco,cell_area_um2,992089
+irc_ihp_eco,cell_area_um2,992914
 irc_ihp_eco,core_area_um2,1.54593e+06
 irc_ihp_eco,die_area_um2,1.58493e+06
 irc_ihp_eco,excepted_endpoints,10
 irc_ihp_eco,exceptions,5
-irc_ihp_eco,hold_slack_ns,0.029199
+irc_ihp_eco,hold_slack_ns,0.027936
 irc_ihp_eco,max_delays_ns,5.208
 irc_ihp_eco,period_ns,5.208
-irc_ihp_eco,power_mw,91.9106
-irc_ihp_eco,setup_slack_ns,-0.51415
-irc_ihp_eco,synth_cells,53504
+irc_ihp_eco,power_mw,91.8635
+irc_ihp_eco,setup_slack_ns,0.109255
+irc_ihp_eco,synth_cells,53701
 irc_ihp_eco,timed_endpoints,34925
-irc_ihp_eco,wire_length_um,2.97403e+06
+irc_ihp_eco,wire_length_um,2.96145e+06
 pair_asap7,bench_cycles,61945
 pair_asap7,bench_symbol_cycles,8
 pair_asap7,cell_area_um2,72.9146
@@ -86,12 +86,12 @@ pair_asap7_eco,core_area_um2,27054.9
 pair_asap7_eco,die_area_um2,27425.3
 pair_asap7_eco,excepted_endpoints,20
 pair_asap7_eco,exceptions,9
-pair_asap7_eco,hold_slack_ns,0.023823
+pair_asap7_eco,hold_slack_ns,0.023699
 pair_asap7_eco,max_delays_ns,11
 pair_asap7_eco,multicycles,-3
 pair_asap7_eco,period_ns,1
-pair_asap7_eco,power_mw,46.8195
-pair_asap7_eco,setup_slack_ns,0.023752
+pair_asap7_eco,power_mw,46.7827
+pair_asap7_eco,setup_slack_ns,0.038903
 pair_asap7_eco,synth_cells,0
 pair_asap7_eco,timed_endpoints,1386
 pair_asap7_eco,wire_length_um,3880.95
@@ -118,12 +118,12 @@ pair_ihp_eco,core_area_um2,3.28032e+06
 pair_ihp_eco,die_area_um2,3.33625e+06
 pair_ihp_eco,excepted_endpoints,20
 pair_ihp_eco,exceptions,9
-pair_ihp_eco,hold_slack_ns,0.132774
+pair_ihp_eco,hold_slack_ns,0.133769
 pair_ihp_eco,max_delays_ns,45.208
 pair_ihp_eco,multicycles,-3
 pair_ihp_eco,period_ns,5.208
-pair_ihp_eco,power_mw,184.694
-pair_ihp_eco,setup_slack_ns,-0.085893
+pair_ihp_eco,power_mw,184.6
+pair_ihp_eco,setup_slack_ns,0.029849
 pair_ihp_eco,synth_cells,0
 pair_ihp_eco,timed_endpoints,1386
 pair_ihp_eco,wire_length_um,28271.7
