@@ -29,7 +29,7 @@ first checks release 1.0's routed databases against
 
 ``scripts/eco_cones.py`` compares every register's next-state function in
 release 1.0's synthesized netlist with a synthesis of the patched RTL, by
-simulation signatures over 32,768 random patterns. It finds the 32 read data
+simulation signatures over 262,144 random patterns (32,768 up to run 44). It finds the 32 read data
 registers of the register file changed, 244 registers new (243 of
 ``u_error_power`` and ``u_slicer.row_index[5]``, which release 1.0 swept
 because nothing read it) and every other register's cone identical. It
@@ -50,6 +50,48 @@ complement of its synthesized net. The cones now stop only at register
 outputs and ports, which keep their function in any layout: 1,945 instances
 on ASAP7 and 2,736 on IHP, against 1,532 and 2,384 before.
 
+Copied so, each read data cone is the whole read multiplexer, 34 to 36 cells
+from the core reset to ``rdata_q`` on IHP, placed again in freed sites (run
+42, section 4). From run 45 on, a changed pin whose patched function p only
+adds ones to its release function r is rectified in place: the tool finds a
+cube c of nets of the patched cone with p & ~r <= c <= p over all patterns,
+register outputs and ports first and then gates by the size of the cone that
+each would copy, and the patch drives the pin with r | c. The release net and
+its gates stay. All 32 read data pins are rectified so. Their shared
+literals are the read strobe, the address 0x28 and the core reset term (two
+copied gates, since scan mode bypasses the synchronizer), and each pin adds
+one bit of the error power register, as the IHP report
+(``build/eco/cones/irc_ihp/cones.txt``) gives them::
+
+   1.3 Changed pins rectified by one cube (mode, patterns that differ, literals, gates copied)
+   u_regs.rdata_q[0]$_DFFE_PP_/D                                  or       68  11    2
+   literals that every rectified pin uses:
+     _000498_
+     !u_regs.ar_addr[0]
+     !u_regs.ar_addr[1]
+     !u_regs.ar_addr[2]
+     u_regs.ar_addr[3]
+     !u_regs.ar_addr[4]
+     u_regs.ar_addr[5]
+     !u_regs.ar_addr[6]
+     !u_regs.ar_addr[7]
+     u_regs.ar_held
+
+The shared literals form one cube, so the rectification adds 79 gates on
+IHP and 108 on ASAP7 and frees no release gate, and the patch holds 1,484
+gates on ASAP7 and 2,342 on IHP (runs 48 and 51). In the layout the OR gate takes the net
+ahead of any buffers that drive the pin alone: on IHP, 52 hold buffers of
+release 1.0 stood between the read multiplexer and ``rdata_q``, and left the
+OR gate's path 0.14 ns short in run 47; they are swept with their load gone,
+and the ECO's hold repair adds what the new path needs.
+
+The ECO's synthesis (``eco/constraints/irc_synth.sdc``) holds every path
+into ``u_error_power`` to three quarters of the core period. Placed into
+freed sites and repaired with the start cells locked, the IHP unit's paths
+ran about a quarter of the period longer than synthesis estimated (run 45).
+Every other register's cone is reused by function, so the constraint
+changes only the added logic.
+
 The layout ECO (``flow/eco``) starts from release 1.0's ``final.odb``. It
 removes the filler cells by master (ASAP7 also its DECAP fill; IHP keeps its
 decap cells), applies the patch, swaps the added registers for scan flops,
@@ -68,75 +110,86 @@ they did.
    :width: 200
    :alt: Routed ASAP7 block after the ECO
 
-The ASAP7 block's ECO ends in SIGNOFF PASS (28 checks). Its frozen check
-keeps pins, pin order, outline, placement and clock tree against release
-1.0's DEF, with the 543 removed start cells and the 244 added registers listed
-as exceptions in ``signoff/irc_asap7_eco.frozen.toml``. The patch stage's
-estimates, printed before the run, and sign-off's figures are given in the
-following table.
+The ASAP7 block's ECO of run 48 ends in SIGNOFF PASS (28 checks). Its
+frozen check keeps pins, pin order, outline, placement and clock tree
+against release 1.0's DEF, with the one removed buffer and the 244 added
+registers listed as exceptions in ``signoff/irc_asap7_eco.frozen.toml``.
+The patch stage's estimates, printed before the run, the goals set from
+them and sign-off's figures are given in the following table (runs 36 and
+37, with the copied read data cones, are given for comparison).
 
 .. table:: ASAP7 ECO figures
 
-   =======================  ====================  ===========  ====
-   Figure                   Estimate before run   Sign-off     Goal
-   =======================  ====================  ===========  ====
-   Cells added              2,697 and repair      2,908        3,100
-   Cells removed            507 dead gates        543          560
-   Cells resized            0                     0
-   Cells moved              0                     0            0
-   Nets rerouted            6,396                 4,809        6,396
-   =======================  ====================  ===========  ====
+   =======================  ====================  =====  ===========  ============
+   Figure                   Estimate before run   Goal   Sign-off     Run 37
+   =======================  ====================  =====  ===========  ============
+   Cells added              2,236 and repair      2,600  2,244        2,908
+   Cells removed            1 passed buffer       10     1            543
+   Cells resized            0                            0            0
+   Cells moved              0                     0      0            0
+   Nets rerouted            3,116                 3,900  2,763        4,809
+   =======================  ====================  =====  ===========  ============
 
-The cells added are the patch's 1,945 gates and 244 registers, 448 spare
-gates with 56 tie-low cells, 4 tie cells and 211 repair cells. The five
-worst setup paths at the slow corner and the five worst hold paths at the
-fast corner of the functional mode, from the ECO's timing session on the
-final layout (``make eco-timing ECO=1 KIT=asap7``), with slack in ps::
+The cells added are the patch's 1,484 gates (108 of them the rectifying
+cubes) and 244 registers, 448 spare gates with 56 tie-low cells, 4 tie cells
+and 8 repair cells; setup needed no repair. The five worst setup paths at
+the slow corner and the five worst hold paths at the fast corner of the
+functional mode, from sign-off's reports, with slack in ns and depth in
+cells::
 
-   Start                                          End                                      Slack  Depth
-   u_weight_solver.u_weights.active[8]/QN         u_combiner.re_im_low[23]/D               15.7   19
-   u_error_power.error[22]/QN                     u_error_power.high_low[35]/D             17.6   20
-   u_error_power.error[22]/QN                     u_error_power.high_low[34]/D             17.7   20
-   u_qr_array.rotator[1]...y_start[0]/QN          ...iteration[0].u_stage.y_out[23]/D      17.8   23
-   u_weight_solver.u_weights.active[8]/QN         u_combiner.re_im_low[22]/D               18.6   20
+   Start                                               End                                                  Slack    Depth
+   u_qr_array.rotator[0]...iteration[2].u_stage.x_out[7]  ...iteration[3].u_stage.x_out[23]                 +0.0309  22
+   u_qr_array.u_vector.u_gain.negative_q[1]            u_qr_array.u_vector.u_gain.value_out[23]             +0.0320  26
+   u_qr_array.rotator[1]...iteration[0].u_stage.y_out[4]  ...iteration[1].u_stage.y_out[23]                 +0.0322  22
+   u_qr_array.rotator[1].used.u_rotate.y_start[0]      ...iteration[0].u_stage.y_out[23]                    +0.0338  24
+   u_qr_array.u_vector.iteration[0].u_stage.y_out[0]   u_qr_array.u_vector.iteration[1].u_stage.x_out[15]   +0.0346  26
 
-   cfg_wdata[12]                                  u_regs.w_data[12]/D                       8.1    1
-   u_weight_solver.u_snapshot...entry[7]/QN       ...g_entry[5].entry[5]/SI                 8.3    0
-   cfg_wdata[7]                                   u_regs.w_data[7]/D                        8.3    1
-   u_weight_solver.u_snapshot...entry[8]/QN       ...g_entry[5].entry[4]/SI                 8.6    0
-   u_regs.w_data[1]/QN                            u_regs.w_data[9]/SI                       8.6    0
+   cfg_wdata[12]                                       u_regs.w_data[12]                                    +0.0075  2
+   cfg_wdata[7]                                        u_regs.w_data[7]                                     +0.0077  2
+   u_error_power.high_square[5]                        u_qr_array.u_vector.x_select[12] (scan link)         +0.0078  1
+   cfg_wdata[26]                                       u_regs.w_data[26]                                    +0.0080  2
+   cfg_wdata[15]                                       u_regs.w_data[15]                                    +0.0081  2
 
-Setup is limited by the combiner's partial products, as in release 1.0, and
-by the error power's high-low products, each about 20 cells deep. Hold is
-limited by the register port's input hold and by scan links between
-neighbouring flops, which the hold margin of release 1.0 sets. Sign-off,
-with its own extraction, gives +30.9 ps of setup and +7.5 ps of hold.
+Setup is limited by the CORDIC stages of release 1.0, whose paths the ECO
+does not touch; the error power unit and the rectified read data paths
+lie further down the list. Hold is limited by the register port's input hold
+and by a scan link from an added register, which the hold margin of release
+1.0 sets.
 
 The ASAP7 pair's ECO keeps its ring's routed database byte for byte and
 takes the ECO's block views and GDS. ``make eco-budgets-write KIT=asap7``
-wrote its arrival table (block clock arrival 0.1 ps to 0.2 ps later than
-release 1.0's) and port budgets. Its sign-off passes every check but
-``frozen``, which stops with "frozen.start is the final layout itself"; that
-row is pending with a 'tool:' reason, and ``make eco-pair-ring`` compares the
-ring's DEF, netlist and parasitics with release 1.0's in its place. The five
-worst paths of the pair, from sign-off's reports of the functional mode::
+wrote its arrival table and port budgets. Its sign-off passes every check
+but ``frozen``, which stops with "frozen.start is the final layout itself";
+that row is pending with a 'tool:' reason, and ``make eco-pair-ring``
+compares the ring's DEF, netlist and parasitics with release 1.0's in its
+place. The five worst setup paths at the slow corner and hold paths at the
+fast corner of the pair, from sign-off's reports of the functional mode,
+with slack in ns and depth in cells::
 
-   Start        End                 Slack (ns)  Depth
-   u_irc0       c0_br0_tready       0.0238      4
-   u_irc1       c1_br0_tready       0.0251      4
-   u_irc0       c0_br1_tready       0.0276      4
-   u_irc1       c1_br1_tready       0.0288      4
-   reg_clk      u_irc0              0.0387      2
+   Start              End                 Slack    Depth
+   reg_clk            u_irc0 (clock pin)  +0.0389  2
+   reg_clk            u_irc1 (clock pin)  +0.0391  2
+   u_irc0             c0_br0_tready       +0.0414  4
+   u_irc1             c1_br0_tready       +0.0427  4
+   u_irc0             c0_br1_tready       +0.0452  4
 
-   c0_cfg_araddr[1]   u_irc0        0.0238      1
-   c0_cfg_wdata[27]   u_irc0        0.0240      1
-   c0_cfg_araddr[3]   u_irc0        0.0243      1
-   c0_cfg_araddr[0]   u_irc0        0.0246      1
-   c0_cfg_wstrb[1]    u_irc0        0.0246      1
+   c0_cfg_araddr[1]   u_irc0              +0.0237  1
+   c0_cfg_wdata[27]   u_irc0              +0.0238  1
+   c0_cfg_araddr[0]   u_irc0              +0.0245  1
+   c0_cfg_araddr[3]   u_irc0              +0.0245  1
+   c1_cfg_wdata[27]   u_irc1              +0.0245  1
 
-The pair's setup is limited by the ready outputs' budget of 55% less the
-block's clock arrival, and hold by the register port's inputs through the
-ring's buffers.
+The pair's setup is limited by the data checks that hold ``reg_clk`` within
+the allowance of ``clk`` at each instance's clock pins, then by the ready
+outputs' budget of 55% less the block's clock arrival, and hold by the
+register port's inputs through the ring's buffers, as in release 1.0.
+
+A first ``make signoff`` in a fresh clone of commit ``c4815f2`` measured
+the ring's clock arrival at the new ASAP7 block 0.3 ps later than the typed
+table and failed ``make eco-budgets``: the pair ECO's arrival figures had
+not been rebuilt in the working build when the block changed. They now
+depend on the block's views, and the table was written again; the pair's
+budgets round to the same values.
 
 4. IHP
 ======
@@ -145,14 +198,15 @@ ring's buffers.
    :width: 200
    :alt: Routed IHP block after the ECO
 
-The IHP block's ECO does not close. Its patch adds 2,736 gates and 244
-registers, about 50,000 um2, to a core that keeps about 22% of its area free
-in pieces between cells and decap cells, and only some 450 row gaps take a
-35-site scan flop. Placed by wire length (run 38), the pipeline stretched
-from the slicer (y = 300 um) to the register file (y = 1,500 um), its
-high-low products spread over x = 26 to 1,002 um, and setup missed by
-2.07 ns after repair. The following attempts placed the error power
-pipeline's cones near the slicer that feeds them, as the table gives.
+The IHP block's first ECO (runs 38 to 44) did not close. Its patch added
+2,736 gates and 244 registers, about 50,000 um2, to a core that keeps about
+22% of its area free in pieces between cells and decap cells, and only some
+450 row gaps take a 35-site scan flop. Placed by wire length (run 38), the
+pipeline stretched from the slicer (y = 300 um) to the register file
+(y = 1,500 um), its high-low products spread over x = 26 to 1,002 um, and
+setup missed by 2.07 ns after repair. The following attempts placed the
+error power pipeline's cones near the slicer that feeds them, as the table
+gives.
 
 .. table:: IHP ECO placements
 
@@ -170,49 +224,126 @@ pipeline's cones near the slicer that feeds them, as the table gives.
 
 Run 40 stopped in legalization, since the box held no row gap wide enough for
 7,239 um2 of scan flops; run 41 left the registers out of the box and placed
-them up to 835 um from their gates. Run 42, whose decap cells under the box
-give way to the flops, is the IHP block handed to sign-off. Sign-off gives
--0.514 ns of setup at the slow corner on 55 endpoints (7.8 ns in all), and
-passes bench, gate-level runs, coverage, mutants, equivalence, crossings,
-electrical, clocks, grid, IR drop (0.34%), routing, LVS and DRC with the
-kit's density rules, so the freed decap cells leave Activ above its
-minimum. Its goal on nets rerouted misses the estimate, 7,385 against
-7,047, since the repair of the missing paths rerouted more. Its frozen check
-first failed on the freed decap cells listed as exceptions, which the check
-does not compare, and passes with them left out: 874 start cells removed, 277
-cells added on the clock tree (244 registers and 33 leaf buffers), none moved
-or resized. Its worst setup paths at the slow corner and
-hold paths at the fast corner, from sign-off's reports of the functional
-mode, with slack in ns::
+them up to 835 um from their gates. Sign-off of run 42 gave -0.514 ns of
+setup at the slow corner on 55 endpoints (7.8 ns in all), all in the copied
+read data cones, 34 to 36 cells from the core reset's synchronizer to
+``rdata_q``::
 
    Start                             End                               Slack    Depth
    u_core_reset.stages[1]            u_regs.rdata_q[16]                -0.514   34
    u_core_reset.stages[1]            u_regs.rdata_q[15]                -0.433   35
-   u_core_reset.stages[1]            u_regs.rdata_q[13]                -0.421   35
-   u_core_reset.stages[1]            u_regs.rdata_q[11]                -0.421   36
-   u_core_reset.stages[1]            u_regs.rdata_q[10]                -0.387   34
 
-   u_core_ctrl.rows_dropped_count[2]   u_regs.rdata_q[2]               +0.029   14
-   u_core_ctrl.rows_dropped_count[18]  u_regs.rdata_q[18]              +0.030   14
-   u_core_ctrl.symbols_count[3]        u_regs.rdata_q[3]               +0.042   14
-   u_core_ctrl.rows_dropped_count[22]  u_regs.rdata_q[22]              +0.042   14
-   u_core_ctrl.solves_count[0]         u_regs.rdata_q[0]               +0.048   15
+Next came the error power's high-low products (-0.30 ns) and its register
+(-0.19 ns), and the added loads on the core reset slowed the ready outputs,
+whose pair budgets then missed by up to 0.09 ns.
 
-Setup is limited by the copied read data cones: the whole read multiplexer,
-copied down to registers, runs from the core reset's synchronizer in the
-core domain to ``rdata_q`` in the register domain in one core period, 34 to
-36 cells deep, where release 1.0's multiplexer had been placed and repaired
-by the full flow. Next come the error power's high-low products (-0.30 ns)
-and its register (-0.19 ns). The added loads on the core reset also slow the
-ready outputs, which the IHP pair's budgets then miss by up to 0.09 ns in
-both analyses of the flat comparison. With its fill drawn and extracted
-(``make eco-fill-timing``), the block loses 0.16 ns more. Hold is met.
+Runs 45 to 51 keep run 42's placement box and change the patch, the ECO's
+synthesis and the repair, one cause at a time, with the following results in
+the flow (setup at the slow corner on extracted wires).
 
-The next attempt, not made in this release, is to let the cones stop at
-release gates whose nets hold the same signature in the routed netlist as in
-the synthesized one, which the cone tool can check by simulating the routed
-netlist too. The read data cones would then copy only the part that the new
-address adds.
+.. table:: IHP ECO, second series
+
+   ===  =====================================================================  ==============
+   Run  Change                                                                 Setup, slow
+   ===  =====================================================================  ==============
+   45   read data pins rectified by one cube each (section 2)                  -0.289 ns
+   46   the pipeline in a square around the slicer registers that feed it      -0.776 ns
+   47   run 45, with the error power unit synthesized to 0.75 of the period    -0.141 ns
+   48   the rectifying gates take the net ahead of 52 release hold buffers     +0.105 ns
+   49   every release net's patch loads behind a buffer, release nets held     -0.236 ns
+   50   the core reset's nets alone, buffer placed at the loads                -0.158 ns
+   51   the core reset's nets alone, buffer placed beside the driver           +0.224 ns
+   ===  =====================================================================  ==============
+
+Run 45 took the read data paths out of the worst list (+0.09 ns), and left
+the error power unit's 32-bit period sum, a ripple chain that meandered over
+300 um of the box, at -0.29 ns. Run 46's square (440 um a side) was denser
+and slower, and was dropped. The error power unit had been built to the full
+period, and its paths ran about a quarter of the period longer in the ECO's
+placement, so run 47 builds it to three quarters: the period sum's logic went
+from 23 to 19 levels. The worst path was then a release path into the OR
+gate in front of ``rdata_q[31]``, through three hold buffers that release
+1.0 had put there for its own short paths, which run 48 passes.
+
+Run 48 met setup in the block, but its repair had put two inverters behind
+the core reset's synchronizer, ahead of the release's loads, and the pair's
+flat comparison missed the ready outputs' budgets by 0.096 ns and
+sym_tvalid's by 0.19 ns; the pair's budgets leave those outputs about 0.27
+ns less than the block's. Run 49 moved the patch's loads off every release
+net (362 buffers) and held the release nets in repair, which then could not
+mend the read data paths. Run 50 did so for the core reset's nets alone, but
+its buffer, placed at its loads, left a 0.14 pF wire on the release net,
+which slew repair then buffered. Run 51 places the buffer beside the driver
+and is the IHP block of release 1.1. Its flat comparison passes in both
+modes.
+
+Sign-off of run 51 ends in SIGNOFF PASS (29 checks), with +0.109 ns of
+setup at the slow corner and +0.028 ns of hold at the fast one, DRC with the
+kit's density rules and LVS clean, IR drop 0.34%, and a frozen check that
+keeps pins, pin order, outline, placement and clock tree with the 52 passed
+hold buffers, the 244 added registers and 29 leaf buffers as exceptions. Its
+figures against the goals set before the run are given in the following
+table.
+
+.. table:: IHP ECO figures
+
+   =======================  ==========================  =====  ===========  ============
+   Figure                   Estimate before run         Goal   Sign-off     Run 42
+   =======================  ==========================  =====  ===========  ============
+   Cells added              3,758 and repair            4,700  4,248        4,869
+   Cells removed            52 passed hold buffers      60     52           874
+   Cells resized            0                                  0            0
+   Cells moved              0                           0      0            0
+   Nets rerouted            4,080                       6,000  5,469        7,385
+   =======================  ==========================  =====  ===========  ============
+
+The five worst setup paths at the slow corner and the five worst hold paths
+at the fast corner of the functional mode, from sign-off's reports, with
+slack in ns and depth in cells::
+
+   Start                                  End                                          Slack    Depth
+   u_error_power.term[11]                 u_error_power.period_sum[8]                  +0.1093  33
+   u_slicer.out_data[0]                   u_error_power.error[16]                      +0.1448  25
+   u_weight_solver.operand_b_im[1]        u_weight_solver.u_multiplier.low_re_im[17]   +0.1518  28
+   u_error_power.term[11]                 u_error_power.error_power[22]                +0.1676  36
+   u_core_reset.stages[1]                 u_regs.rdata_q[10]                           +0.1751  21
+
+   u_core_ctrl.rows_dropped_count[21]     u_regs.rdata_q[21]                           +0.0279  6
+   u_core_ctrl.rows_dropped_count[25]     u_regs.rdata_q[25]                           +0.0328  6
+   u_core_ctrl.rows_dropped_count[23]     u_regs.rdata_q[23]                           +0.0443  6
+   u_core_ctrl.rows_dropped_count[22]     u_regs.rdata_q[22]                           +0.0546  6
+   u_core_ctrl.rows_dropped_count[2]      u_regs.rdata_q[2]                            +0.0563  6
+
+Setup is limited by the error power unit's period sum and register (a 32-bit
+carry chain with its saturation, 33 to 36 cells with repair buffers) and
+its error stage from the slicer, next by release 1.0's solver multiplier,
+and then by the read data path from the core reset, now 21 cells deep in
+place of run 42's 34. Hold is limited by the counters' paths into the
+register domain, which cross from ``clk`` to ``reg_clk`` in six cells, as in
+release 1.0.
+
+The IHP pair's ECO, like the ASAP7 pair's, keeps its ring and passes every
+check but the frozen one ('tool:' row). Its five worst setup paths at the
+slow corner and hold paths at the fast corner, from sign-off's reports of
+the functional mode, with slack in ns and depth in cells::
+
+   Start              End                 Slack    Depth
+   u_irc0             c0_br1_tready       +0.0298  4
+   u_irc1             c1_br1_tready       +0.0302  4
+   u_irc0             c0_br0_tready       +0.0459  4
+   u_irc1             c1_br0_tready       +0.0468  4
+   u_irc1             c1_sym_tvalid       +0.0792  4
+
+   c1_scan_in[7]      u_irc1              +0.1338  1
+   c0_scan_in[7]      u_irc0              +0.1373  1
+   pt_in_data[20]     u_irc0              +0.1530  1
+   c1_cfg_araddr[2]   u_irc1              +0.1628  1
+   c1_scan_in[6]      u_irc1              +0.1628  1
+
+Setup is limited by the ready outputs, which the core reset gates. They
+keep +0.030 ns against release 1.0's +0.140 ns; the core reset's release
+net carries the load-split buffer, and the remaining 0.11 ns were not traced
+further. Hold is limited by the scan inputs through the ring's buffers.
 
 5. Project checks
 =================
@@ -226,48 +357,53 @@ the following results.
    Check                           Result
    ==============================  ==========================================================
    ``make eco-scan``               SCAN PASS on both blocks, 7,774 (ASAP7) and 6,905 (IHP)
-                                   scan flops in 8 chains, the added flops in chains 1 to 5
-                                   (ASAP7) and 0 to 2 (IHP)
+                                   scan flops in 8 chains, the added flops among them
    ``make eco-xcheck``             XCHECK PASS on both products' patched RTL
-   ``make eco-clocks``             CLOCKS PASS: ASAP7 insertion 163 ps, skew 45 ps; IHP
-                                   1.53 ns and 0.32 ns at the slow corner
+   ``make eco-clocks``             CLOCKS PASS: ASAP7 insertion 162 ps, skew 46 ps; IHP
+                                   1.55 ns and 0.34 ns at the slow corner
    ``make eco-budgets``            BUDGETS PASS on the ECO's arrival tables and pair budgets
    ``make eco-equiv-final``        Both routed netlists EQUIVALENT to the patched RTL, and
                                    both patched release netlists too
-   ``make eco-flat``               FLAT PASS on ASAP7 in both modes; FLAT FAIL on IHP in
-                                   ``func``, where both analyses miss the ready outputs'
-                                   budgets, and ``shift`` was not reached
+   ``make eco-flat``               FLAT PASS on both products in both modes
    ``make eco-clock-pins``         CLOCK PINS PASS on both pairs
-   ``make eco-fill-timing``        FILL TIMING FAIL: -0.347 ns without fill, -0.509 ns with
+   ``make eco-fill-timing``        FILL TIMING PASS: IHP setup +0.223 ns without fill and
+                                   +0.182 ns with it, hold +0.053 and +0.077 ns at fast
    ``make eco-pair-ring``          RING KEPT for the DEF, netlist and parasitics of both rings
    Hand-off manifests              MANIFEST PASS, 12 views each, in ``build/eco/handoff``
    ==============================  ==========================================================
 
+These are the results of ``make eco-checks`` on the layouts of runs 48 and
+51 in the working build. ``make signoff`` in a fresh clone of commit
+``331a6c8``, with an empty build folder, rebuilt release 1.0's four
+databases byte for byte, applied the ECO with the same four layouts byte for
+byte, passed the same checks, and ended ``irc_asap7_eco`` and
+``irc_ihp_eco`` in SIGNOFF PASS and both pairs in SIGNOFF OPEN on the frozen
+check alone, in 73 minutes (``runs/signoff/make_signoff.txt``).
+
 6. Not run or open
 ==================
 
-The following items were run and missed, or were not run, in this release.
+The following items are open, or were not run, in this release.
 
-- The IHP block's ECO misses setup at the slow corner by 0.514 ns (section
-  4), so ``irc_ihp_eco`` fails sign-off's ``slack``, the IHP pair's flat
-  comparison fails on the ready outputs' budgets, and the IHP fill's timing
-  check fails. They stand in ``signoff/pending``.
 - Sign-off's ``frozen`` check declines both pairs, whose ECO keeps the ring's
-  routed database byte for byte (a 'tool:' row each). ``make eco-pair-ring``
-  stands in for it and was seen to fail on a DEF with one cell moved.
-- The ASAP7 block's DRC windows were drawn again with seeds 2 to 20 on the
-  ECO's layout (``make drc-draws-irc_asap7_eco``): every draw passed, and
-  with the whole run's draw they reached all 126 windows. The ASAP7 pair's 39
-  further draws were not run, since they take about two hours; the pair's
-  DRC takes the blocks as black boxes and its ring is release 1.0's.
-- Sign-off's mutant check passed at its own draw on the ECO's ASAP7
-  configuration, and four more draws (seeds 2 to 5) caught all 16 mutants
-  that fell in ``irc_error_power``. The draw of seed 3 caught 23 of 30 over
-  all modules, under the bar of 85%, with its survivors in release 1.0's
-  units (sequencer, deskew, reset synchronizer, CORDIC rounding, reciprocal).
-- ``make signoff`` from a fresh clone of release 1.1, which would rebuild
-  release 1.0's layouts and apply the ECO, was not run. The ECO's layouts
-  were built in the working build, where a second build of the ASAP7 ECO
-  gave the same DEF and GDS byte for byte.
+  routed database byte for byte (a 'tool:' row each), so both pairs end in
+  SIGNOFF OPEN. It was tried again on the final layouts. ``make
+  eco-pair-ring`` stands in for it and was seen to fail on a DEF with one
+  cell moved.
+- The ASAP7 block's DRC windows were drawn again with seeds 2 to 20 on run
+  48 (``make drc-draws-irc_asap7_eco``, ``runs/signoff/drc_draws.txt``):
+  every draw passed, and with the whole run's draw they reached all 126
+  windows. The ASAP7 pair's 39 further draws were not run, since they take
+  about three hours; they passed on release 1.0's pair, whose ring the ECO
+  keeps byte for byte, and the pair's DRC takes the blocks as black boxes.
+- Sign-off's mutant check passes at its own draw on both blocks' ECO
+  configurations. On the layouts of runs 36 and 37, four more draws (seeds 2
+  to 5) caught all 16 mutants that fell in ``irc_error_power``, and the draw
+  of seed 3 caught 23 of 30 over all modules, under the bar of 85%, with its
+  survivors in release 1.0's units (sequencer, deskew, reset synchronizer,
+  CORDIC rounding, reciprocal). These draws were not repeated on run 48.
+- The cube that rectifies each read data pin rests on simulation signatures
+  over 262,144 patterns; sign-off's ``equiv`` and ``make eco-equiv-final``
+  prove both patched netlists in full.
 - No spare flop is placed, so a fix that needs a register cannot be made in
   metal alone.

@@ -84,6 +84,15 @@ leave out fill, decap and tap cells.
    42   IHP     ECO, final, GDS      -0.370 ns    -3.471 ns    +0.058 ns    4         0           992,001 um2     65,207
    43   IHP     ECO, final           -0.705 ns    -8.504 ns    +0.055 ns    6         0           990,249 um2     65,059
    44   IHP     ECO, final           -0.414 ns    -5.104 ns    +0.054 ns    38        0           992,263 um2     65,238
+   45   ASAP7   ECO, final           +14.6 ps     0            +8.1 ps      n/a       0           n/a             46,998
+   45   IHP     ECO, final           -0.289 ns    -8.889 ns    +0.049 ns    10        0           994,003 um2     65,421
+   46   IHP     ECO, final           -0.776 ns    -5.446 ns    +0.050 ns    n/a       n/a         n/a             n/a
+   47   IHP     ECO, final           -0.141 ns    -0.224 ns    +0.049 ns    n/a       n/a         n/a             n/a
+   48   ASAP7   ECO, final, GDS      +23.2 ps     0            +8.1 ps      1         0           7,126.6 um2     46,900
+   48   IHP     ECO, final, GDS      +0.105 ns    0            +0.050 ns    14        0           992,502 um2     65,368
+   49   IHP     ECO, final           -0.236 ns    -1.471 ns    +0.049 ns    14        0           997,884 um2     65,732
+   50   IHP     ECO, final           -0.158 ns    -0.969 ns    +0.050 ns    14        0           992,667 um2     65,377
+   51   IHP     ECO, final, GDS      +0.224 ns    0            +0.050 ns    14        0           992,827 um2     65,408
    ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
@@ -131,7 +140,23 @@ to sign-off. Runs 38 to 44 are the IHP block: placed by wire length (38), held
 to the slicer's rows (39), held to the slicer's box with its registers, which
 found too few wide gaps and stopped (40), its gates alone in the box (41),
 and the box with its decap cells freed at margins of 150 um (42), 100 um (43)
-and 200 um (44). Run 42 is the IHP block handed to sign-off.
+and 200 um (44). Run 42 was the IHP block handed to sign-off, which missed
+setup.
+
+Runs 45 to 48 build both blocks' ECO again. Run 45 rectifies the read data
+registers by one cube each in place of copying their cones, in the box of
+run 42. Run 46 holds the IHP error power pipeline to a square around the
+slicer registers that feed it, at half its free area, and was not kept. Run
+47 builds the error power unit to three quarters of the core period in the
+ECO's synthesis, and run 48 lets the rectifying gates take the net ahead of
+the release's hold buffers. Run 48 is release 1.1's ASAP7 block. On IHP its
+repair had slowed the core reset's release paths to the ready outputs,
+whose pair budgets then missed. Run 49 hands the patch's loads on every
+release net to a buffer of their own and holds the release nets in repair,
+and was not kept. Run 50 does so for the core reset's nets alone, with the
+buffer placed at the loads, and run 51 with the buffer beside the driver.
+Run 51 is release 1.1's IHP block, and a second build of the ASAP7 block
+with run 51's scripts gave run 48's figures.
 
 The runs that decided something have their own records, which are listed in
 the following table by title.
@@ -163,7 +188,7 @@ the following table by title.
    Run 30: IHP fill and density                               Decap cells and metal fill of the IHP block and pair, and the fill's timing
    Runs 31 to 35: clock margin, scan enable and corner views  The clock margin and its pin checks, shift-mode timing, views at corner RC
    Release 1.0: clean rebuild and hand-off views              make signoff from a clean checkout of the release, hand-off folders, CI
-   Release 1.1: the error power ECO                           The functional ECO, its cone copy, frozen figures and the IHP setup miss
+   Release 1.1: the error power ECO                           The functional ECO, its cone copy and rectification, frozen figures, IHP setup
    =========================================================  ===============================================================================
 
 2. Final layouts
