@@ -401,7 +401,8 @@ The following items are open, or were not run, in this release.
   to 5) caught all 16 mutants that fell in ``irc_error_power``, and the draw
   of seed 3 caught 23 of 30 over all modules, under the bar of 85%, with its
   survivors in release 1.0's units (sequencer, deskew, reset synchronizer,
-  CORDIC rounding, reciprocal). These draws were not repeated on run 48.
+  CORDIC rounding, reciprocal). The draw of seed 3, repeated on run 48's
+  configuration, caught the same 23 of 30.
 - The cube that rectifies each read data pin rests on simulation signatures
   over 262,144 patterns; sign-off's ``equiv`` and ``make eco-equiv-final``
   prove both patched netlists in full.
