@@ -407,7 +407,7 @@ eco-constraints:
 # both pairs, whose rings stay as released, on the ECO's blocks
 ECO_PNR           = $(ECO_ROOT)/pnr
 ECO_BLOCK_TARGETS = pnr-route pnr-gds pnr-views pnr-handoff pnr-image
-ECO_PAIR_TARGETS  = pnr-route pnr-gds pnr-arrival pnr-image
+ECO_PAIR_TARGETS  = pnr-route pnr-gds pnr-arrival pnr-image eco-ring-reference eco-signoff-odb
 
 .PHONY: eco-blocks eco-pairs $(addprefix eco-block-,$(KITS)) $(addprefix eco-pair-,$(KITS))
 $(addprefix eco-block-,$(KITS)): eco-block-%: eco-start
@@ -467,16 +467,20 @@ eco-clock-pins: eco-constraints
 eco-fill-timing:
 	$(MAKE) fill-timing ECO=1 FILL_BLOCK=$(ECO_PNR)/irc_ihp
 
-# Each pair's ring stays as released, so its ECO database is release 1.0's
-# byte for byte, which sign-off's frozen check declines to compare with
-# itself. This comparison stands in for it.
+# Each pair's ring stays as released. Its ECO database writes the released
+# DEF again byte for byte, and its netlist and parasitics equal those written
+# from that DEF on release 1.0's views. Sign-off's frozen check compares the
+# database itself.
 ECO_RING_START ?= build/pnr
 eco-pair-ring:
 	@status=0; for kit in $(KITS); do \
-	    for file in final.def final.v final.spef; do \
-	        if cmp -s $(ECO_RING_START)/pair_$$kit/$$file $(ECO_PNR)/pair_$$kit/$$file; \
-	        then echo "RING KEPT pair_$$kit $$file"; \
-	        else echo "RING CHANGED pair_$$kit $$file"; status=1; fi; \
+	    reference=$(ECO_PNR)/pair_$$kit/ring_reference; \
+	    for pair in "$(ECO_RING_START)/pair_$$kit/final.def $(ECO_PNR)/pair_$$kit/final.def" \
+	                "$$reference/final.v $(ECO_PNR)/pair_$$kit/final.v" \
+	                "$$reference/final.spef $(ECO_PNR)/pair_$$kit/final.spef"; do \
+	        set -- $$pair; \
+	        if cmp -s $$1 $$2; then echo "RING KEPT pair_$$kit $$(basename $$2)"; \
+	        else echo "RING CHANGED pair_$$kit $$(basename $$2) against $$1"; status=1; fi; \
 	    done; \
 	done; exit $$status
 

@@ -9,16 +9,40 @@ ifeq ($(BLOCK),pair)
 # ----------------------------------------------------------------------------
 
 # The pair's ring keeps its released netlist, placement and wiring, since the
-# blocks keep their pins, outline and abstract. Its ECO takes the routed
-# database as it stands, and the GDS, fill and arrival rules then run on the
-# ECO's blocks.
+# blocks keep their pins, outline and abstract. Its ECO reads the released
+# routed DEF on the ECO's block views and writes its own database, and the
+# GDS, fill and arrival rules then run on the ECO's blocks.
 PAIR_START_DIR ?= build/pnr/pair_$(KIT)
 
-$(PNR_DIR)/8_eco.odb: $(foreach file,final.odb final.def final.v final.spef,$(PAIR_START_DIR)/$(file))
+$(PNR_DIR)/8_eco.odb: $(PAIR_START_DIR)/final.def flow/eco/pair.tcl $(PAIR_VIEWS) $(FLOW_COMMON)
 	@mkdir -p $(PNR_DIR)/logs
-	cp $(PAIR_START_DIR)/final.def $(PAIR_START_DIR)/final.v $(PAIR_START_DIR)/final.spef $(PNR_DIR)/
-	cp $(PAIR_START_DIR)/final.odb $(PNR_DIR)/final.odb
-	cp $(PAIR_START_DIR)/final.odb $@
+	$(PNR_ENV) PAIR_START_DEF=$(PAIR_START_DIR)/final.def $(PNR_RUN) flow/eco/pair.tcl > $(PNR_DIR)/logs/8_eco.log 2>&1 \
+	    || (tail -40 $(PNR_DIR)/logs/8_eco.log; exit 1)
+	@grep '^FIGURE' $(PNR_DIR)/logs/8_eco.log || true
+
+# A database read from DEF lists its nets in another order than the
+# release's, so the ring's netlist and parasitics are compared with those
+# that the same script writes from the released DEF on release 1.0's views.
+RING_REFERENCE = $(PNR_DIR)/ring_reference
+RELEASE_VIEWS  = build/pnr/irc_$(KIT)
+
+$(RING_REFERENCE)/8_eco.odb: $(PAIR_START_DIR)/final.def flow/eco/pair.tcl $(FLOW_COMMON)
+	@mkdir -p $(RING_REFERENCE)
+	$(PNR_ENV) PNR_DIR=$(RING_REFERENCE) BLOCK_VIEWS=$(RELEASE_VIEWS) PAIR_START_DEF=$(PAIR_START_DIR)/final.def \
+	    $(PNR_RUN) flow/eco/pair.tcl > $(RING_REFERENCE)/8_eco.log 2>&1 || (tail -40 $(RING_REFERENCE)/8_eco.log; exit 1)
+
+.PHONY: eco-ring-reference
+eco-ring-reference: $(RING_REFERENCE)/8_eco.odb
+
+# Sign-off reads OpenROAD's database schema, which the flow's own database is
+# newer than, so OpenROAD writes the pair's database for sign-off from the
+# ECO's DEF, on the ECO's block abstract.
+$(PNR_DIR)/final.signoff.odb: $(PNR_DIR)/8_eco.odb flow/eco/pair_odb.tcl
+	$(PNR_ENV) PAIR_DEF=$(PNR_DIR)/final.def PAIR_ODB=$@ openroad -exit flow/eco/pair_odb.tcl > $(PNR_DIR)/logs/8_signoff_odb.log 2>&1 \
+	    || (tail -20 $(PNR_DIR)/logs/8_signoff_odb.log; exit 1)
+
+.PHONY: eco-signoff-odb
+eco-signoff-odb: $(PNR_DIR)/final.signoff.odb
 
 # The ring's clock arrival at the blocks follows the ECO's block views, whose
 # clock pins carry the added registers' leaves, though the ring's database
