@@ -82,6 +82,7 @@ foreach name [dict keys $added] {
     }
 }
 set split_drivers [expr {[info exists eco(split_drivers)] ? $eco(split_drivers) : {}}]
+set split_cell    [expr {[info exists eco(split_buffer)] ? $eco(split_buffer) : $kit(port_buffer)}]
 set forced_nets {}
 set split 0
 set pins [net_pins]
@@ -106,8 +107,11 @@ dict for {net loads} $shared {
     }
     # The buffer goes beside the driver, so that the patch's wire leaves the release net
     set location [cell_centre $driver]
-    insert_buffer -buffer_cell $kit(port_buffer) -load_pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+    insert_buffer -buffer_cell $split_cell -load_pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
         -location $location -buffer_name eco_split_$split -net_name eco_split_net_$split
+    # Repair may not size the buffer up, which would load the release net
+    lassign [net_driver [[lindex $loads 0] getNet]] kind buffer
+    $buffer setDoNotTouch 1
     incr split
 }
 legalize $places

@@ -56,6 +56,11 @@ set eco(anchor_margin)  150.0
 # and the pair's budgets then missed by up to 0.19 ns.
 set eco(split_drivers) {u_core_reset.*}
 
+# The split buffer is the smallest with two drive steps, and repair leaves
+# it at that size. Sized up to sg13g2_buf_8 by repair, it took 0.05 ns from
+# the synchronizer's clock-to-output and the ready outputs' pair budgets.
+set eco(split_buffer)  sg13g2_buf_2
+
 # Setup repair ends with its last gasp, which sizes the patch's deep
 # squaring paths once more after buffering
 set eco(setup_repair_args) {}
