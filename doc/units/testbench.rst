@@ -504,3 +504,123 @@ keeps the old sum, and on an update edge expected one cycle earlier or two
 later. An RTL that updates one edge early cannot be told from one that is on
 time, since the interface specification leaves that edge's order free. The
 pair run has no aimed reads and no full-scale or mid-period case.
+
+7.1 Surviving mutants of the seed 3 draw
+----------------------------------------
+
+The mutant check of the ASAP7 product's ECO configuration was run on the draw
+of seed 3 at commit ``a0cce85``. It caught 23 of the 30 mutants drawn over all
+modules, below the bar of 26, and the control draw passed its bar with one
+survivor. Release 1.1's third patch (``eco/patches/03_test_mode_bench.patch``)
+answers one survivor with a check in the random run. The other six change no
+output under the inputs that the specifications allow, or change one only in
+principle, and are argued below.
+
+The check comes after the random run's last step. ``scan_mode`` is raised with
+``scan_en`` low and both reset ports high. Four cycles later ``br0_tready`` and
+``br1_tready`` must be high and a read of ID must complete, since with a port
+high the internal reset is the synchronizer's last stage (section 2.3 of the
+interface specification). Both reset ports are then held low for 16 cycles.
+One ``clk`` edge after they fall, the two branch readies and the three
+register port readies must be low, because in test mode a low port resets its
+domain without delay. In the functional mode they fall only after the second
+edge. Eight cycles after the release all five must be high again. The check
+passes on the RTL of both products. It failed on mutant 21 with the line
+``BENCH FAIL random: core held in reset in test mode with rst_n high:
+br0_tready 0 br1_tready 0``.
+
+The survivors and their answers are given in the following table.
+
+.. list-table:: Surviving mutants of the seed 3 draw
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Answer
+   * - 21, ``irc_reset_sync`` of the core, ``rst_n`` held at 0 in the
+       test mode path
+     - Caught by random through the check above. The core is then held in
+       reset whenever ``scan_mode`` is high.
+   * - 15, ``irc_cordic_round`` of rotation engine 1, the sign test of the
+       saturation inverted
+     - Equivalent. No engine output leaves 20 bits (section 4.1), so the
+       saturation value is never selected.
+   * - 29, ``irc_qr_array``, bit 13 of data register 0 inverted at its
+       output
+     - Equivalent. The inverted output also feeds the register's hold path,
+       so the held bit toggles in every cycle without a write. With two
+       rotation engines the register holds a\ :sub:`45` (real part) and is
+       written in phase 14 of every slot, whether a row is in flight or not.
+       Its only reader is the move into data register 10, in phase 14 of the
+       next slot, 15 cycles after the write. After 15 toggles and the
+       output's inversion the bit read is the bit written.
+   * - 5, ``irc_clock_gate`` of snapshot entry 6 (r\ :sub:`23`), clock
+       inverted at the gate
+     - Equivalent. The entry then loads at the falling edge inside the cycle
+       in which its enable is high, half a cycle before the rising edge at
+       which it would load, and it loads the same data. The solver reads
+       r\ :sub:`23` only while it is busy, and the assertion that no
+       snapshot write meets a solve (``snapshot_overlap`` in the weight
+       solver) holds in every run, so no read falls in that half cycle.
+   * - 2, ``irc_sequencer``, bit 2 of the phase held at 1 in the decode of
+       the write-back phases
+     - Equivalent. With two engines the bus then also carries r\ :sub:`11` in
+       phases 3 and 8 of a row's first slot. The solver takes it only for an
+       opening row, and the row's own r\ :sub:`11` overwrites it in phase 12
+       of the second slot, long before the snapshot is complete. The floor
+       that the earlier write latches is the one sampled at the opening
+       symbol in both cases. The earlier write would harm only a snapshot
+       still waiting to be solved or being solved. The solve of the previous
+       snapshot starts when that snapshot is complete, or at the latest at
+       the publication symbol 16 symbols before this opening symbol, and
+       lasts 47 cycles, so it has ended before this row enters the array.
+       The assertion ``snapshot_overlap`` checks the same margin for the
+       row's own writes in every run.
+   * - 18, ``irc_deskew``, ``aligned`` held at 0 in the expiry of a held
+       branch 1 marker
+     - Not reached by an allowed input. The expiry then also acts while
+       aligned, when branch 1's head is a marker, branch 0's FIFO is empty
+       and branch 1 holds 8 samples behind its marker. Branch 1 has then
+       delivered 9 samples more than branch 0, counted from the aligning
+       markers, which is a skew of 9 samples. The interface specification
+       (section 5.2) absorbs 8 and does not state an outcome while aligned.
+   * - 20, ``irc_solver_reciprocal``, bit 2 of the second step's difference
+       held at 1
+     - Not reached by any case. The remainder changes only where the
+       normalized diagonal has a one in its three lowest bits, which needs
+       r\ :sub:`ii` of 2\ :sup:`16` or more, and the reciprocal then grows
+       by at most 6 in 2\ :sup:`20`. The largest r\ :sub:`ii` of the
+       cases is 35,316, and the model gives 41,150 with clipped input at
+       k = 10, so only R\ :sub:`init` after a restart with a large DELTA
+       reaches 2\ :sup:`16`. The weights are then small, because R\ :sub:`init`
+       dominates the data. A weight of w LSB moves by at most 6w / 2\ :sup:`19`
+       LSB before rounding, and changes only when it lies that close to a
+       rounding boundary. The model with the fault, run on a case built for
+       it (clipped input at k = 10, DELTA 70,000 and a restart every 320
+       symbols, 3,200 symbols), changed the reciprocal in 176 of 800
+       divisions. The largest weight part of those solves averaged 87 LSB,
+       and no weight or symbol changed. No case was added for it.
+
+With the check, the draw of seed 3 catches 24 of 30 (80%), still below the bar
+of 26, and the control draw passes with 19 of 20 and the same survivor. The draw's mutant
+check therefore still fails. Of the six survivors left, four are equivalent,
+one needs an input outside the specified skew and one is reachable only in
+principle, so no port-level test of allowed inputs brings the draw to the bar.
+The equivalent ones leave the draw only through a proof, which the check did
+not complete within its limit of about a minute on the whole block.
+
+The results of the sign-off command with the third patch, on the RTL, are given
+in the following table. The pair bench was not run, since the patch changes
+neither the pair testbench nor the testbench package.
+
+.. table:: Sign-off checks with the third patch
+
+   ==================  ==================  ==================  =================
+   Configuration       Check               Result              Runs' time
+   ==================  ==================  ==================  =================
+   ``irc_asap7_eco``   bench               11 runs pass        2.4 s
+   ``irc_ihp_eco``     bench               11 runs pass        1.7 s
+   ``irc_asap7_eco``   mutants, default    30 of 30, 20 of 20  pass
+   ``irc_ihp_eco``     mutants, default    30 of 30, 20 of 20  pass
+   ``irc_asap7_eco``   mutants, seed 3     24 of 30, 19 of 20  fail
+   ==================  ==================  ==================  =================
