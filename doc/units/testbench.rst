@@ -615,12 +615,12 @@ neither the pair testbench nor the testbench package.
 
 .. table:: Sign-off checks with the third patch
 
-   ==================  ==================  ==================  =================
-   Configuration       Check               Result              Runs' time
-   ==================  ==================  ==================  =================
-   ``irc_asap7_eco``   bench               11 runs pass        2.4 s
-   ``irc_ihp_eco``     bench               11 runs pass        1.7 s
-   ``irc_asap7_eco``   mutants, default    30 of 30, 20 of 20  pass
-   ``irc_ihp_eco``     mutants, default    30 of 30, 20 of 20  pass
-   ``irc_asap7_eco``   mutants, seed 3     24 of 30, 19 of 20  fail
-   ==================  ==================  ==================  =================
+   ==================  ==================  ===============================  =======
+   Configuration       Check               Result                           Verdict
+   ==================  ==================  ===============================  =======
+   ``irc_asap7_eco``   bench               11 runs pass in 2.4 s together   pass
+   ``irc_ihp_eco``     bench               11 runs pass in 1.7 s together   pass
+   ``irc_asap7_eco``   mutants, default    30 of 30, control 20 of 20       pass
+   ``irc_ihp_eco``     mutants, default    30 of 30, control 20 of 20       pass
+   ``irc_asap7_eco``   mutants, seed 3     24 of 30, control 19 of 20       fail
+   ==================  ==================  ===============================  =======
