@@ -332,3 +332,18 @@ plan, with the tests and checks that hold them.
      - The plan was withdrawn. The IHP size stands as the specification
        states it, and release 1.1 is the functional ECO alone.
      - None needed, since no layout follows the plan.
+   * - 37
+     - A pair's frozen table cannot judge the ECO's ring. With the final
+       layout a byte copy of release 1.0's pair DEF, the check declines to
+       compare a file with itself, and with a netlist as the start it keeps
+       only logical items, so a moved ring cell would pass.
+     - medium
+     - Each pair's ECO reads release 1.0's routed pair DEF on the ECO's
+       block views and writes its own database, which sign-off reads as the
+       final layout. The frozen table keeps netlist, placement, base layers,
+       pins, pin order, outline and clock tree against release 1.0's pair
+       DEF, with goals of 0 on cells added, removed, resized and moved and on
+       nets rerouted.
+     - Sign-off's frozen check and goals of ``pair_asap7_eco`` and
+       ``pair_ihp_eco``, and ``make eco-pair-ring``, seen to fail on a DEF
+       with one ring cell moved.

@@ -367,7 +367,16 @@ place are unchanged, so a chip that abuts release 1.0's abstract takes release
 1.1's views without a change to its floorplan. The ECO's views are written
 into ``build/eco/handoff/loches_irc_KIT`` with the same names and manifest as
 in section 7. The pair's ring keeps release 1.0's netlist, placement and
-wiring.
+wiring. Each pair's ECO reads release 1.0's routed pair DEF on the ECO's
+block views and writes its own database, whose DEF equals release 1.0's byte
+for byte, and its sign-off freezes netlist, placement, base layers, pins, pin
+order, outline and clock tree against that DEF with every figure at 0.
+
+On IHP the ECO's loads on the core reset synchronizer's output sit behind a
+buffer of their own, sg13g2_buf_2 beside the synchronizer, and the ECO's
+wires run beside the release's reset buffer chain. The ready outputs, which
+the core reset gates, therefore keep less setup in the pair than in release
+1.0, +0.076 ns against +0.140 ns at the slow corner.
 
 The same ECO places spare cells for later fixes in metal alone, about 1% of
 each block's cells, in clusters spread over every band of the floorplan.
@@ -415,9 +424,10 @@ them with ``global_route -start_incremental``, ``global_route
 -end_incremental`` and ``detailed_route``, with every cell locked. Its
 sign-off configuration holds the release's database under ``[frozen]`` with
 ``keep = ["base_layers", "pins", "pin_order", "outline"]``, so that the same
-cells stand in the same places, fill included, and only the metal and via
-layers that ``layers`` names may change. A fix that needs a register cannot
-be made in metal alone, since the clusters hold no flop.
+cells stand in the same places, fill included, and ``layers`` names the
+layers that the fix must leave unchanged, such as the supply straps' top
+layers. A fix that needs a register cannot be made in metal alone, since the
+clusters hold no flop.
 
 10. Known weaknesses
 ====================

@@ -93,6 +93,7 @@ leave out fill, decap and tap cells.
    49   IHP     ECO, final           -0.236 ns    -1.471 ns    +0.049 ns    14        0           997,884 um2     65,732
    50   IHP     ECO, final           -0.158 ns    -0.969 ns    +0.050 ns    14        0           992,667 um2     65,377
    51   IHP     ECO, final, GDS      +0.224 ns    0            +0.050 ns    14        0           992,827 um2     65,408
+   52   IHP     ECO, final, GDS      +0.257 ns    0            +0.050 ns    14        0           993,108 um2     65,396
    ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
@@ -155,8 +156,12 @@ whose pair budgets then missed. Run 49 hands the patch's loads on every
 release net to a buffer of their own and holds the release nets in repair,
 and was not kept. Run 50 does so for the core reset's nets alone, with the
 buffer placed at the loads, and run 51 with the buffer beside the driver.
-Run 51 is release 1.1's IHP block, and a second build of the ASAP7 block
-with run 51's scripts gave run 48's figures.
+A second build of the ASAP7 block with run 51's scripts gave run 48's
+figures. Run 52 repeats run 51's finishing stage with the split buffer held
+at sg13g2_buf_2, which gave the ready outputs back 0.047 ns (record
+*Release 1.1: the error power ECO*, section 7.2), and is release 1.1's IHP
+block. Run 48's ASAP7 block was built again with run 52's scripts, byte for
+byte.
 
 The runs that decided something have their own records, which are listed in
 the following table by title.
@@ -188,7 +193,7 @@ the following table by title.
    Run 30: IHP fill and density                               Decap cells and metal fill of the IHP block and pair, and the fill's timing
    Runs 31 to 35: clock margin, scan enable and corner views  The clock margin and its pin checks, shift-mode timing, views at corner RC
    Release 1.0: clean rebuild and hand-off views              make signoff from a clean checkout of the release, hand-off folders, CI
-   Release 1.1: the error power ECO                           The functional ECO, its cone copy and rectification, frozen figures, IHP setup
+   Release 1.1: the error power ECO                           The functional ECO, its cone copy and rectification, frozen figures, IHP setup, close-out
    =========================================================  ===============================================================================
 
 2. Final layouts

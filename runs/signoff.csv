@@ -50,19 +50,19 @@ irc_ihp,wire_length_um,2.71245e+06
 irc_ihp_eco,bench_cycles,62301
 irc_ihp_eco,bench_symbol_cycles,8
 irc_ihp_eco,bench_update_cycles,32
-irc_ihp_eco,cell_area_um2,992914
+irc_ihp_eco,cell_area_um2,993195
 irc_ihp_eco,core_area_um2,1.54593e+06
 irc_ihp_eco,die_area_um2,1.58493e+06
 irc_ihp_eco,excepted_endpoints,10
 irc_ihp_eco,exceptions,5
-irc_ihp_eco,hold_slack_ns,0.027936
+irc_ihp_eco,hold_slack_ns,0.025585
 irc_ihp_eco,max_delays_ns,5.208
 irc_ihp_eco,period_ns,5.208
-irc_ihp_eco,power_mw,91.8635
-irc_ihp_eco,setup_slack_ns,0.109255
+irc_ihp_eco,power_mw,91.8682
+irc_ihp_eco,setup_slack_ns,0.181804
 irc_ihp_eco,synth_cells,53701
 irc_ihp_eco,timed_endpoints,34925
-irc_ihp_eco,wire_length_um,2.96145e+06
+irc_ihp_eco,wire_length_um,2.96287e+06
 pair_asap7,bench_cycles,61945
 pair_asap7,bench_symbol_cycles,8
 pair_asap7,cell_area_um2,72.9146
@@ -118,12 +118,12 @@ pair_ihp_eco,core_area_um2,3.28032e+06
 pair_ihp_eco,die_area_um2,3.33625e+06
 pair_ihp_eco,excepted_endpoints,20
 pair_ihp_eco,exceptions,9
-pair_ihp_eco,hold_slack_ns,0.133769
+pair_ihp_eco,hold_slack_ns,0.133679
 pair_ihp_eco,max_delays_ns,45.208
 pair_ihp_eco,multicycles,-3
 pair_ihp_eco,period_ns,5.208
-pair_ihp_eco,power_mw,184.6
-pair_ihp_eco,setup_slack_ns,0.029849
+pair_ihp_eco,power_mw,184.61
+pair_ihp_eco,setup_slack_ns,0.076036
 pair_ihp_eco,synth_cells,0
 pair_ihp_eco,timed_endpoints,1386
 pair_ihp_eco,wire_length_um,28271.7
