@@ -467,12 +467,19 @@ results to be defined bit-exactly.
 
 Each branch FIFO discards samples until its first marker. When both FIFO heads
 are markers the branches are aligned and are read in lockstep, one pair at a
-time, and the STATUS bit ``aligned`` is 1. If one branch's marker waits in its
-FIFO and the other branch has not delivered its marker within 8 further samples
-of the first, that FIFO is emptied and both branches search again. Skew of up
-to 8 samples is therefore absorbed. While aligned, if one head is a marker and
-the other is not, alignment is lost, both FIFOs are emptied and both branches
-search again.
+time, and the STATUS bit ``aligned`` is 1. While the branches are not aligned,
+if one branch's marker waits in its FIFO and the other branch has not delivered
+its marker within 8 further samples of the first, that FIFO is emptied and both
+branches search again. Skew of up to 8 samples is therefore absorbed. This
+expiry does not apply while the branches are aligned.
+
+While aligned, a branch that stops delivering samples is waited for. The other
+branch's samples collect in its FIFO, also behind a marker at its head, and its
+``tready`` falls when the FIFO is full (section 5.1). Alignment is kept. When
+the stopped branch resumes, the symbols are those that the branches give
+without the stop, only later. While aligned, if both FIFOs hold a sample and
+only one head is a marker, alignment is lost, both FIFOs are emptied and both
+branches search again.
 
 6. Symbol output
 ================

@@ -512,9 +512,10 @@ The mutant check of the ASAP7 product's ECO configuration was run on the draw
 of seed 3 at commit ``a0cce85``. It caught 23 of the 30 mutants drawn over all
 modules, below the bar of 26, and the control draw passed its bar with one
 survivor. Release 1.1's third patch (``eco/patches/03_test_mode_bench.patch``)
-answers one survivor with a check in the random run. The other six change no
-output under the inputs that the specifications allow, or change one only in
-principle, and are argued below.
+answers one survivor with a check in the random run, and the fourth
+(``eco/patches/04_deskew_stall_bench.patch``) answers another with stalls in
+the skew run. The other five change no output under the inputs that the
+specifications allow, or change one only in principle, and are argued below.
 
 The check comes after the random run's last step. ``scan_mode`` is raised with
 ``scan_en`` low and both reset ports high. Four cycles later ``br0_tready`` and
@@ -528,6 +529,40 @@ edge. Eight cycles after the release all five must be high again. The check
 passes on the RTL of both products. It failed on mutant 21 with the line
 ``BENCH FAIL random: core held in reset in test mode with rst_n high:
 br0_tready 0 br1_tready 0``.
+
+The stalls come after the skew run's passes at 9 samples of skew. After a core
+reset the first 2,624 symbols of the case are sent with both branches in step,
+and one branch holds ``tvalid`` low at each of four frame markers. The stalled
+branch stops just before its marker sample, so the other branch's marker waits
+at its FIFO head while that branch runs ahead. Section 5.2 of the interface
+specification keeps the alignment in this case. The stalls and what they
+reached on the RTL of both products are given in the following table.
+
+.. table:: Branch stalls of the skew run
+
+   ==============  =============  ======  =====================  =====================
+   Stalled branch  Marker sample  Cycles  Other branch ahead     Its ``tready`` low
+   ==============  =============  ======  =====================  =====================
+   0               1280           44      10 samples             0 cycles
+   1               2560           52      12 samples             0 cycles
+   0               3840           60      14 samples             0 cycles
+   0               5120           160     15 samples             99 cycles
+   ==============  =============  ======  =====================  =====================
+
+When branch 0 has delivered 33 samples past each stall's marker, STATUS must
+show ``aligned``. Every symbol of the pass must match in order. The run also
+fails unless the other branch got 9 samples or more ahead at every stall and
+its ``tready`` fell in the long stall alone. The 640 symbols before the first
+stall are held to the latency rule (section 1.5). The symbols after it follow
+the stalled branch's burst and wait for the spacing, so none of them is
+checked.
+
+The stalls pass on the RTL of both products. They failed on mutant 18 with
+the line ``BENCH FAIL skew: alignment lost after branch 0 stalled at its
+marker at sample 1280``. With the STATUS read removed, the same mutant failed
+with ``output stopped after 640 of 2624 symbols``, so the symbol checks alone
+also catch it. A copy of the RTL whose branch 0 expiry also acts while aligned
+failed at the stall of branch 1.
 
 The survivors and their answers are given in the following table.
 
@@ -578,12 +613,11 @@ The survivors and their answers are given in the following table.
        row's own writes in every run.
    * - 18, ``irc_deskew``, ``aligned`` held at 0 in the expiry of a held
        branch 1 marker
-     - Not reached by an allowed input. The expiry then also acts while
-       aligned, when branch 1's head is a marker, branch 0's FIFO is empty
-       and branch 1 holds 8 samples behind its marker. Branch 1 has then
-       delivered 9 samples more than branch 0, counted from the aligning
-       markers, which is a skew of 9 samples. The interface specification
-       (section 5.2) absorbs 8 and does not state an outcome while aligned.
+     - Caught by skew through the stalls above. The expiry then also acts
+       while aligned, when branch 1's head is a marker, branch 0's FIFO is
+       empty and branch 1 holds 8 samples behind its marker. Branch 1's FIFO
+       is emptied behind its marker, so the heads differ when branch 0
+       resumes and alignment is lost until the next frame.
    * - 20, ``irc_solver_reciprocal``, bit 2 of the second step's difference
        held at 1
      - Not reached by any case. The remainder changes only where the
@@ -601,26 +635,27 @@ The survivors and their answers are given in the following table.
        divisions. The largest weight part of those solves averaged 87 LSB,
        and no weight or symbol changed. No case was added for it.
 
-With the check, the draw of seed 3 catches 24 of 30 (80%), still below the bar
-of 26, and the control draw passes with 19 of 20 and the same survivor. The draw's mutant
-check therefore still fails. Of the six survivors left, four are equivalent,
-one needs an input outside the specified skew and one is reachable only in
-principle, so no port-level test of allowed inputs brings the draw to the bar.
+With the third patch alone the draw of seed 3 caught 24 of 30 (80%). With the
+fourth it catches 25 of 30 (83%), still below the bar of 26, and the control
+draw passes with 19 of 20 and the same survivor. The draw's mutant check
+therefore still fails. Of the five survivors left, four are equivalent and one
+is reachable only in principle, so no port-level test of allowed inputs brings
+the draw to the bar.
 The equivalent ones leave the draw only through a proof, which the check did
 not complete within its limit of about a minute on the whole block.
 
-The results of the sign-off command with the third patch, on the RTL, are given
-in the following table. The pair bench was not run, since the patch changes
-neither the pair testbench nor the testbench package.
+The results of the sign-off command with the third and fourth patches, on the
+RTL, are given in the following table. The pair bench was not run, since the
+patches change neither the pair testbench nor the testbench package.
 
-.. table:: Sign-off checks with the third patch
+.. table:: Sign-off checks with the fourth patch
 
    ==================  ==================  ===============================  =======
    Configuration       Check               Result                           Verdict
    ==================  ==================  ===============================  =======
    ``irc_asap7_eco``   bench               11 runs pass in 2.4 s together   pass
-   ``irc_ihp_eco``     bench               11 runs pass in 1.7 s together   pass
+   ``irc_ihp_eco``     bench               11 runs pass in 2.5 s together   pass
    ``irc_asap7_eco``   mutants, default    30 of 30, control 20 of 20       pass
    ``irc_ihp_eco``     mutants, default    30 of 30, control 20 of 20       pass
-   ``irc_asap7_eco``   mutants, seed 3     24 of 30, control 19 of 20       fail
+   ``irc_asap7_eco``   mutants, seed 3     25 of 30, control 19 of 20       fail
    ==================  ==================  ===============================  =======
