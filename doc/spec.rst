@@ -143,12 +143,15 @@ samples until it sees a marker, which it then holds at the head of its FIFO.
 When both heads are markers, the branches are aligned and are read in lockstep,
 one pair of samples at a time.
 
-The skew between the branches may be up to 8 samples. When one branch holds its
-marker and the other has not delivered its own within 8 further samples, the
-leading FIFO is emptied and both branches search again. The same happens when,
-while aligned, one head is a marker and the other is not. Markers of the same
-frame are so paired after a reset that ends between them, and a skew of 9
-samples or more never aligns. The ``aligned`` status bit shows the state.
+The skew between the branches may be up to 8 samples. Before alignment, when
+one branch holds its marker and the other has not delivered its own within 8
+further samples, the leading FIFO is emptied and both branches search again.
+While aligned, a branch that stops delivering is waited for, and the other
+branch's FIFO fills until its ``tready`` falls. Both FIFOs are emptied and
+both branches search again when, while aligned, both heads hold a sample and
+only one is a marker. Markers of the same frame are so paired after a reset
+that ends between them, and a skew of 9 samples or more never aligns. The
+``aligned`` status bit shows the state.
 
 3.3 Regressor and symbol issue
 ------------------------------
