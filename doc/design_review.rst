@@ -347,3 +347,93 @@ plan, with the tests and checks that hold them.
      - Sign-off's frozen check and goals of ``pair_asap7_eco`` and
        ``pair_ihp_eco``, and ``make eco-pair-ring``, seen to fail on a DEF
        with one ring cell moved.
+
+3. Release 1.2
+==============
+
+Release 1.2 adds a read-only VERSION register at address 0x2C to release
+1.1's routed layouts of both products, made in metal alone from release 1.1's
+spare cells by the fix procedure of the Loches-IRC integration notes (section
+9). VERSION reads the minor release (2) in bits 7 to 0, the major release (1)
+in bits 15 to 8 and the number of rotation engines (2 on ASAP7, 1 on IHP) in
+bits 19 to 16, with the other bits 0. Releases 1.0 and 1.1 read 0 there. The
+change was reviewed before its RTL. The following table lists the cases that
+the register must survive and the faults found in the plan, with the test or
+run that is to hold each. No RTL, layout or test of release 1.2 exists yet.
+
+.. list-table:: Release 1.2 findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 38
+     - A read of 0x2C in the first cycle after the register reset ends, or
+       during a core reset, returns a value that depends on the core's
+       state.
+     - medium
+     - VERSION is decoded from the read address, and the interface
+       specification states what 0x2C reads during a core reset, which the
+       model follows.
+     - Bench reads of 0x2C in the first cycle after each reset and during a
+       core reset, in both products' configurations and in the pair.
+   * - 39
+     - A decode that drops address bit 2, 3 or 5 (each 1 in 0x2C) leaks
+       VERSION into ERROR_POWER (0x28), SYMBOLS or DELTA, and one that
+       drops a bit that is 0 in 0x2C makes 0x2C alias a higher address.
+     - high
+     - The decode compares every address bit, and unaligned addresses 0x2D
+       to 0x2F read as in release 1.1.
+     - Bench reads of 0x2D to 0x2F, of 0x2C with each higher address bit
+       set, and of ERROR_POWER, SYMBOLS and DELTA with values whose bits 1,
+       8, 16 and 17 are 0, so that a leak of VERSION shows. Mutants of the
+       added logic.
+   * - 40
+     - Back-to-back reads of 0x28, 0x2C and 0x30, and a read beside a write
+       to the same address, return a value of the neighbouring address or
+       let the write land.
+     - medium
+     - VERSION is read-only, and a write to 0x2C is ignored with an OKAY
+       response, as at any read-only address.
+     - Bench back-to-back reads and a colliding read and write of 0x2C.
+   * - 41
+     - A pair frozen table against release 1.1's pair file would stop as
+       release 1.1's did, since the pair's ring does not change.
+     - medium
+     - Each pair saves its own database on the new block views and freezes
+       the ring against release 1.0's pair DEF with goals of 0, as release
+       1.1's pairs do (row 37).
+     - Sign-off's frozen check and goals of both release 1.2 pairs.
+   * - 42
+     - The router also moves neighbouring nets and clock trunks on a routed
+       database, so a metal fix routed in place reroutes more than its own
+       nets, and IHP fill redrawn only along the new wires can break spacing
+       to a moved neighbour.
+     - high
+     - Only the fix's nets are routed, in a session from the DEF with every
+       other net held as special wiring, and their wiring is spliced into
+       the patched DEF. The IHP metal fill is drawn again over the whole
+       block on the metal layers alone.
+     - Sign-off's frozen check with nets rerouted at most the script's
+       estimate, and DRC with density rules at the block and the pair.
+   * - 43
+     - On IHP the read data path from the core reset keeps +0.175 ns (run
+       51). A VERSION gate after the release net's OR, with a detour to a
+       band N cluster, costs about 0.2 to 0.3 ns, which routing and spares
+       cannot recover.
+     - high
+     - The VERSION term joins the less critical cube input of each read
+       data pin that it sets, ahead of the OR gate that the core reset's
+       release net drives.
+     - Sign-off timing of both blocks at every corner, and the five worst
+       paths of the run record.
+   * - 44
+     - The integration notes said that the layers the frozen table's
+       ``layers`` names may change. The check holds them unchanged.
+     - low
+     - The notes name, under ``layers``, the layers that the fix must not
+       touch.
+     - The frozen check of both blocks with ``layers`` set.
