@@ -456,7 +456,7 @@ The IHP pair's ready outputs kept +0.030 ns of setup in run 51 against
 the loss lies in the block's path from the core reset synchronizer to
 ``br1_tready``. That path was read in both releases at the slow corner on
 the views' extraction, cell by cell. It runs from ``u_core_reset.stages[1]``
-through an AOI gate, a chain of eleven inverters that release 1.0's repair
+through an AOI gate, a chain of twelve inverters that release 1.0's repair
 built for the reset's fanout, and an AND gate to the output buffer. The
 differences are given in the following table.
 
@@ -503,8 +503,9 @@ mixed two measures. The project's clock check (``make clocks`` on release
 with insertion as the latest clock arrival behind the clock pin and skew as
 the spread from the earliest to the latest. Sign-off's clocks check gives the
 mean register arrival and the largest skew between registers that share a
-path. Both were read on the layouts of this section, at the slow corner, as
-the following table gives.
+path. The following table gives both at the slow corner: the clock check's
+figures from ``runs/signoff/clocks.txt``, and sign-off's from release 1.0's
+whole runs at commit ``cd90d81`` and release 1.1's of section 2.
 
 .. table:: Clock figures at the slow corner, clk
 
