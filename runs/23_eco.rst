@@ -584,7 +584,15 @@ and 20 of 20. The draw of seed 3 stays listed as a miss with this figure.
 7.6 DRC windows of the ASAP7 pair
 ---------------------------------
 
-The ASAP7 pair's window draws (``make drc-draws-pair_asap7_eco``, seeds 2 to
-40, two at a time beside the other runs) last ran on run 20's pair. They were
-started on the pair as shipped after its whole sign-off run, and seeds 2 to
-21 passed by the time of this record; the rest were still running.
+The ASAP7 pair's window draws (``make drc-draws-pair_asap7_eco``) had last
+run on run 20's pair. They ran on the pair as shipped after its whole
+sign-off run, seeds 2 to 40 beside the other runs, and every draw passed.
+With the whole run's draw they reached all 285 windows, the last one at seed
+34 as on release 1.0's pair (``runs/signoff/drc_draws.txt``)::
+
+   285 of 285 windows reached by 40 draws
+   WINDOWS PASS
+
+Seeds 32 and 33 were drawn again at the end, since a second make started for
+the top seeds met the first on them, and its refused runs cut into the
+first's logs.
