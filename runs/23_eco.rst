@@ -378,7 +378,10 @@ These are the results of ``make eco-checks`` on the layouts of runs 48 and
 databases byte for byte, applied the ECO with the same four layouts byte for
 byte, passed the same checks, and ended ``irc_asap7_eco`` and
 ``irc_ihp_eco`` in SIGNOFF PASS and both pairs in SIGNOFF OPEN on the frozen
-check alone, in 73 minutes (``runs/signoff/make_signoff.txt``).
+check alone, in 73 minutes (``runs/signoff/make_signoff.txt``). The
+release's final ``make signoff``, at commit ``db9e2b9`` on run 52's IHP
+block, passed the same checks and ended all four levels in SIGNOFF PASS in
+70 minutes (section 7).
 
 6. Not run or open
 ==================
