@@ -616,6 +616,12 @@ including addresses that are not a multiple of 4, read 0 and ignore writes.
      - 0
      - Decision error power of the last complete pilot period (from release
        1.1, section 7.5)
+   * - 0x2C
+     - VERSION
+     - RO
+     - see 7.6
+     - [7:0] minor release, [15:8] major release, [19:16] rotation engines
+       (from release 1.2, section 7.6)
    * - 0x30 to 0x3C
      - PILOT0 to PILOT3
      - RW
@@ -762,6 +768,60 @@ symbols later. A change of the mode or the QAM order in mid-period leaves the
 period complete, and each term uses the reference that its own symbol was
 sliced with. Symbols that wait for room in the output FIFO enter the sum once
 each, in order, like every other symbol.
+
+7.6 Version
+-----------
+
+VERSION tells driver software which release and which product it runs on.
+It was added in release 1.2 and is a constant of each product, read in every
+state of the block: during and after either reset, in acquisition and in
+tracking, and in the first cycle after ``reg_rst_n`` is released. Writes to it
+are ignored and get an OKAY response, and its bits 31 to 20 read 0.
+
+.. list-table:: VERSION by product
+   :header-rows: 1
+   :widths: 22 16 16 16 30
+
+   * - Product
+     - [19:16] engines
+     - [15:8] major
+     - [7:0] minor
+     - Value
+   * - ASAP7
+     - 2
+     - 1
+     - 2
+     - 0x00020102
+   * - IHP SG13G2
+     - 1
+     - 1
+     - 2
+     - 0x00010102
+
+The engine count sets the array's update interval, 16 cycles with two
+engines and 32 with one (section 7.2, ROWS_ABSORBED). Releases 1.0 and 1.1
+read 0 at address 0x2C, as at any unlisted address, and ID reads 0x4C495243 in
+every release. Software therefore tells the releases apart as follows.
+
+.. list-table:: Telling the releases apart
+   :header-rows: 1
+   :widths: 30 70
+
+   * - VERSION reads
+     - Release
+   * - 0
+     - 1.0 or 1.1. ERROR_POWER tells them apart: release 1.0 reads 0 at
+       0x28 in every state, and release 1.1 reads above 0 once a complete
+       pilot period with any decision error has passed.
+   * - Bits [15:0] at 0x0102
+     - 1.2, with ERROR_POWER at 0x28 and the engine count in bits [19:16]
+
+No other address changes in release 1.2. Every alias of 0x2C that a partial
+address decode would hit still reads as in release 1.1: the unaligned
+addresses 0x2D to 0x2F and 0x2C with bit 6 or bit 7 set (0x6C, 0xAC) read 0,
+0x2C with bit 4 set is PILOT3 (0x3C), and ERROR_POWER (0x28), SYMBOLS (0x24)
+and DELTA (0x0C), which a decode that drops bit 2, 3 or 5 would hit, hold their
+own values.
 
 8. Requests that meet
 =====================
