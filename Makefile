@@ -505,6 +505,167 @@ $(foreach config,$(ECO_CONFIGS),$(eval $(call signoff_rules,$(config),$(call eco
 $(foreach config,$(ECO_CONFIGS),$(eval ci-$(config) signoff-$(config): $(ECO_STAMP)))
 
 # ----------------------------------------------------------------------------
+# Release 1.2: the VERSION register by a metal-only ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.1's patched sources stay as they are. The metal ECO applies the
+# patches in eco/metal/patches to a copy of them, in order, and generates the
+# copy's test cases with the patched model.
+METAL_SRC     = $(METAL_ROOT)/src
+METAL_STAMP   = $(METAL_SRC)/applied.txt
+METAL_PATCHES = $(sort $(wildcard eco/metal/patches/*.patch))
+METAL_CONFIGS = $(addsuffix _metal,$(CONFIGS))
+
+$(METAL_STAMP): $(METAL_PATCHES) $(ECO_STAMP)
+	@test -n "$(METAL_PATCHES)" || (echo "no patches in eco/metal/patches"; exit 1)
+	rm -rf $(METAL_SRC)
+	@mkdir -p $(METAL_SRC)
+	cd $(ECO_SRC) && cp -rp $(ECO_COPIED) $(abspath $(METAL_SRC))/
+	@for patch in $(abspath $(METAL_PATCHES)); do \
+	    echo "applying $$(basename $$patch)"; \
+	    patch -d $(METAL_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 scripts/eco_times.py --copy $(METAL_SRC) --source $(ECO_SRC) $(METAL_PATCHES) > $(METAL_SRC)/times.txt
+	python3 $(METAL_SRC)/model/gen_cases.py > $(METAL_SRC)/gen_cases.log 2>&1 || (tail -20 $(METAL_SRC)/gen_cases.log; exit 1)
+	sha256sum $(METAL_PATCHES) > $@
+
+$(METAL_SRC)/%: | $(METAL_STAMP) ;
+
+.PHONY: metal-src metal-checksums metal-start
+metal-src: $(METAL_STAMP)
+
+# Release 1.1's routed databases are the metal ECO's start. Their checksums
+# were recorded once, from a clean rebuild, and every run checks them first.
+METAL_START_FILES = $(foreach level,irc pair,$(foreach kit,$(KITS),$(foreach file,final.odb final.def final.v final.spef final.gds,$(level)_$(kit)/$(file))))
+metal-checksums:
+	@(echo "# Release 1.1's routed databases, the metal ECO's start; written by make metal-checksums"; \
+	    cd $(ECO_PNR) && sha256sum $(METAL_START_FILES)) > eco/release_1.1.sha256
+
+metal-start:
+	cd $(ECO_PNR) && sha256sum --check --strict $(abspath eco/release_1.1.sha256)
+
+# files.synth: release 1.1's routed netlist with the rewiring of each block's
+# ECO, so that equivalence decides every point
+METAL_PNR     = $(METAL_ROOT)/pnr
+METAL_NETLIST = $(METAL_ROOT)/netlist
+
+$(METAL_NETLIST)/irc_%/loches_irc.v: $(METAL_PNR)/irc_%/8_1_rewire.odb scripts/metal_netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/metal_netlist.py --release $(ECO_PNR)/irc_$*/final.v --edits $(METAL_PNR)/irc_$*/8_1_rewire.edits --out $@
+
+# The layouts: both blocks from release 1.1's routed databases, then both
+# pairs, whose rings stay as released in 1.0, on the new blocks
+METAL_BLOCK_TARGETS = pnr-route pnr-gds pnr-views pnr-handoff pnr-image metal-timing
+METAL_PAIR_TARGETS  = pnr-route pnr-gds pnr-arrival pnr-image eco-ring-reference eco-signoff-odb
+
+.PHONY: metal-blocks metal-pairs $(addprefix metal-block-,$(KITS)) $(addprefix metal-pair-,$(KITS))
+$(addprefix metal-block-,$(KITS)): metal-block-%: metal-start
+	$(MAKE) $(METAL_BLOCK_TARGETS) METAL=1 KIT=$* BLOCK=irc
+	$(MAKE) $(METAL_NETLIST)/irc_$*/loches_irc.v
+
+$(addprefix metal-pair-,$(KITS)): metal-pair-%: metal-start metal-constraints
+	$(MAKE) $(METAL_PAIR_TARGETS) METAL=1 KIT=$* BLOCK=pair BLOCK_VIEWS=$(METAL_PNR)/irc_$*
+
+metal-blocks: $(addprefix metal-block-,$(KITS))
+metal-pairs: $(addprefix metal-pair-,$(KITS))
+
+# ----------------------------------------------------------------------------
+# Release 1.2's checks
+# ----------------------------------------------------------------------------
+
+METAL_BLOCKS = irc_asap7_metal irc_ihp_metal
+METAL_SDC    = $(METAL_ROOT)/constraints
+METAL_FLAT   = FLAT_ROOT=$(METAL_ROOT)/flat PINS_ROOT=$(METAL_ROOT)/clock_pins PAIR_SDC_DIR=$(METAL_SDC)
+GDS_NAMES_asap7 = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+GDS_NAMES_ihp   = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+.PHONY: metal-constraints metal-budgets-write metal-checks metal-scan metal-xcheck metal-clocks metal-budgets metal-equiv-final metal-flat metal-clock-pins \
+        metal-fill-timing metal-pair-ring metal-held metal-gds-layers
+$(foreach config,$(METAL_BLOCKS),$(eval $(call xcheck_rules,$(config))))
+$(foreach config,$(METAL_BLOCKS),$(eval $(call equiv_rules,$(config),$(or $(EQUIV_NETLIST_$(config)),$(METAL_PNR)/$(patsubst %_metal,%,$(config))/final.v))))
+
+metal-scan:
+	$(MAKE) scan SCAN_LAYOUTS=$(METAL_PNR) SCAN_ROOT=$(METAL_ROOT)/scan
+
+metal-xcheck: $(METAL_STAMP)
+	$(MAKE) $(addprefix xcheck-,$(METAL_BLOCKS)) XCHECK_ROOT=$(METAL_ROOT)/xcheck
+
+metal-clocks:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/check_clock_tree.py --kit $$kit --block $(METAL_PNR)/irc_$$kit --pair $(METAL_PNR)/pair_$$kit \
+	        --report $(METAL_PNR)/pair_$$kit/clock_tree.txt || status=1; \
+	done; exit $$status
+
+# The pair's constraints with release 1.2's own arrival tables. The blocks'
+# clock trees are release 1.1's, but the fix's wires beside them move their
+# arrivals by a picosecond.
+metal-constraints:
+	rm -rf $(METAL_SDC)
+	@mkdir -p $(METAL_SDC)
+	cp constraints/*.sdc $(METAL_SDC)/
+	cp eco/metal/constraints/irc_kit.sdc $(METAL_SDC)/
+
+metal-budgets:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/pair_budgets.py --kit $$kit --sdc eco/metal/constraints/irc_kit.sdc arrivals \
+	        --block $(METAL_PNR)/irc_$$kit --pair $(METAL_PNR)/pair_$$kit || status=1; \
+	    python3 scripts/pair_budgets.py --kit $$kit --sdc eco/metal/constraints/irc_kit.sdc ports \
+	        --toml signoff/pair_$${kit}_metal.toml || status=1; \
+	done; exit $$status
+
+metal-budgets-write:
+	python3 scripts/pair_budgets.py --kit $(KIT) --sdc eco/metal/constraints/irc_kit.sdc --write arrivals \
+	    --block $(METAL_PNR)/irc_$(KIT) --pair $(METAL_PNR)/pair_$(KIT)
+	python3 scripts/pair_budgets.py --kit $(KIT) --sdc eco/metal/constraints/irc_kit.sdc --write ports \
+	    --toml signoff/pair_$(KIT)_metal.toml
+
+# Synthesis of the patched RTL, whose stages the proofs take as hints
+$(foreach config,$(METAL_BLOCKS),$(eval $(call synth_rules,$(config))))
+
+metal-equiv-final: $(METAL_STAMP) $(ECO_SYNTH_SDC)/irc_synth.sdc
+	$(MAKE) $(foreach config,$(METAL_BLOCKS),$(call synth_dir,$(config))/loches_irc.v)
+	$(MAKE) equiv-irc_asap7_metal
+	$(MAKE) equiv-irc_ihp_metal
+
+metal-flat: metal-constraints
+	$(MAKE) flat-asap7 $(METAL_FLAT) FLAT_PAIR=$(METAL_PNR)/pair_asap7 BLOCK_VIEWS=$(METAL_PNR)/irc_asap7
+	$(MAKE) flat-ihp $(METAL_FLAT) FLAT_PAIR=$(METAL_PNR)/pair_ihp BLOCK_VIEWS=$(METAL_PNR)/irc_ihp
+
+metal-clock-pins: metal-constraints
+	$(MAKE) clock-pins-asap7 $(METAL_FLAT) FLAT_PAIR=$(METAL_PNR)/pair_asap7 BLOCK_VIEWS=$(METAL_PNR)/irc_asap7
+	$(MAKE) clock-pins-ihp $(METAL_FLAT) FLAT_PAIR=$(METAL_PNR)/pair_ihp BLOCK_VIEWS=$(METAL_PNR)/irc_ihp
+
+metal-fill-timing:
+	$(MAKE) fill-timing METAL=1 FILL_BLOCK=$(METAL_PNR)/irc_ihp
+
+metal-pair-ring:
+	$(MAKE) eco-pair-ring ECO_PNR=$(METAL_PNR)
+
+# Every net that the fix did not reroute keeps release 1.1's wiring, and
+# every cell its place
+metal-held:
+	@status=0; for kit in $(KITS); do \
+	    python3 scripts/metal_held.py --start $(ECO_PNR)/irc_$$kit/final.def --final $(METAL_PNR)/irc_$$kit/final.def \
+	        --nets $(METAL_PNR)/irc_$$kit/8_1_rewire.nets || status=1; \
+	done; exit $$status
+
+# Only metal, via and metal fill layers differ from release 1.1's GDS
+metal-gds-layers:
+	@status=0; \
+	$(foreach kit,$(KITS),$(PYTHON_EXE) scripts/gds_layers.py --start $(ECO_PNR)/irc_$(kit)/final.gds \
+	    --final $(METAL_PNR)/irc_$(kit)/final.gds --names $(GDS_NAMES_$(kit)) \
+	    --report $(METAL_PNR)/irc_$(kit)/gds_layers.txt || status=1;) \
+	exit $$status
+
+metal-checks:
+	$(MAKE) -k metal-scan metal-xcheck metal-clocks metal-budgets metal-equiv-final metal-flat metal-clock-pins \
+	    metal-fill-timing metal-pair-ring metal-held metal-gds-layers
+
+# Sign-off of release 1.2's four levels. Each run needs the patched copy first.
+$(foreach config,$(METAL_CONFIGS),$(eval $(call signoff_rules,$(config),$(call eco_early,$(subst _metal,_eco,$(config))))))
+$(foreach config,$(METAL_CONFIGS),$(eval ci-$(config) signoff-$(config): $(METAL_STAMP)))
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -8,9 +8,11 @@ BLOCK    ?= irc
 TOP      ?= loches_irc
 THREADS  ?= 4
 # ECO = 1 builds the layout by the ECO's stages on a released one, in a
-# folder of its own (flow/eco.mk).
+# folder of its own (flow/eco.mk), and METAL = 1 by release 1.2's metal-only
+# ECO on release 1.1's (flow/metal.mk).
 ECO      ?=
-PNR_DIR  ?= $(if $(ECO),build/eco/pnr,build/pnr)/$(BLOCK)_$(KIT)
+METAL    ?=
+PNR_DIR  ?= $(if $(METAL),build/metal/pnr,$(if $(ECO),build/eco/pnr,build/pnr))/$(BLOCK)_$(KIT)
 NETLIST  ?= build/synth/$(BLOCK)_$(KIT)/$(TOP).v
 SDC      ?= constraints/$(BLOCK)_flow.sdc
 
@@ -43,7 +45,9 @@ $(PNR_DIR)/$(1).odb: $(call stage_script,$(2)) $(3) $(FLOW_COMMON)
 	@grep '^FIGURE' $(PNR_DIR)/logs/$(1).log || true
 endef
 
-ifneq ($(ECO),)
+ifneq ($(METAL),)
+include flow/metal.mk
+else ifneq ($(ECO),)
 include flow/eco.mk
 else
 ifeq ($(BLOCK),pair)
@@ -113,7 +117,7 @@ pnr-views: $(PNR_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(T
 # The views handed to chip integration, one folder a product, each file
 # named by product and corner or mode, with a manifest of sizes and checksums
 PRODUCT      = $(TOP)_$(KIT)
-HANDOFF_ROOT ?= $(if $(ECO),build/eco/handoff,build/handoff)
+HANDOFF_ROOT ?= $(if $(METAL),build/metal/handoff,$(if $(ECO),build/eco/handoff,build/handoff))
 HANDOFF_DIR  = $(HANDOFF_ROOT)/$(PRODUCT)
 
 .PHONY: pnr-handoff

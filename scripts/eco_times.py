@@ -25,6 +25,7 @@ def touched_files(patch):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy", type=Path, required=True)
+    parser.add_argument("--source", type=Path, default=Path("."))
     parser.add_argument("patches", type=Path, nargs="+")
     arguments = parser.parse_args()
 
@@ -37,7 +38,7 @@ def main():
         target = arguments.copy / name
         if not target.exists():
             raise SystemExit(f"eco_times: {target} was not written by its patch")
-        source = Path(name)
+        source = arguments.source / name
         source_time = source.stat().st_mtime if source.exists() else 0
         stamp = max(patch_time, source_time)
         os.utime(target, (stamp, stamp))
