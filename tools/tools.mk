@@ -52,10 +52,9 @@ SYNTH_ROOT   ?= build/synth
 EQUIV_ROOT   ?= build/eqcheck
 SIGNOFF_ROOT ?= build/signoff
 
-# The metal-only ECO is not synthesized: its proofs take release 1.1's
-# synthesis stages as hints.
-synth_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth/$(patsubst %_eco,%,$(1)),$(if $(call config_metal,$(1)),$(ECO_ROOT)/synth/$(patsubst %_metal,%,$(1)),$(SYNTH_ROOT)/$(1)))
-synth_sdc = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth_constraints/irc_synth.sdc,constraints/$(call config_block,$(1))_flow.sdc)
+# The metal-only ECO's synthesis serves its proofs alone, as their hints.
+synth_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth/$(patsubst %_eco,%,$(1)),$(if $(call config_metal,$(1)),$(METAL_ROOT)/synth/$(patsubst %_metal,%,$(1)),$(SYNTH_ROOT)/$(1)))
+synth_sdc = $(if $(call config_eco,$(1))$(call config_metal,$(1)),$(ECO_ROOT)/synth_constraints/irc_synth.sdc,constraints/$(call config_block,$(1))_flow.sdc)
 equiv_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/eqcheck/$(patsubst %_eco,%,$(1)),$(if $(call config_metal,$(1)),$(METAL_ROOT)/eqcheck/$(patsubst %_metal,%,$(1)),$(EQUIV_ROOT)/$(1)))
 
 # ----------------------------------------------------------------------------
