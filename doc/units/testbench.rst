@@ -659,3 +659,117 @@ patches change neither the pair testbench nor the testbench package.
    ``irc_ihp_eco``     mutants, default    30 of 30, control 20 of 20       pass
    ``irc_asap7_eco``   mutants, seed 3     25 of 30, control 19 of 20       fail
    ==================  ==================  ===============================  =======
+
+8 Release 1.2: version checks
+=============================
+
+Release 1.2's bench patch (``eco/metal/patches/06_version_bench.patch``)
+checks the VERSION register at 0x2C (Loches-IRC interface specification,
+section 7.6) in every block run of both products and in the pair run. The
+expected value follows from the engine count that also selects the cases, so
+it is 0x00020102 with two rotation engines and 0x00010102 with one. A failing
+check stops the run with a ``BENCH FAIL`` line that gives the address and the
+expected and received values.
+
+Every block run releases both resets once before its own steps and reads
+VERSION in the first ``reg_clk`` cycle after the release. The read must be
+taken at the first edge that the register file allows. Every block run reads
+VERSION again at its end. In the pair run each instance reads it before and
+after its case. The further checks are listed in the following table.
+
+.. list-table:: VERSION checks in the block runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Reads of 0x28, 0x2C and 0x30 in consecutive handshakes in mid-pass,
+       while ERROR_POWER holds a sum that the testbench knows exactly. Each
+       read is taken 3 ``reg_clk`` cycles after the one before. SYMBOLS is
+       compared exactly at the end of the pass.
+   * - ``resets``
+     - ``rst_n`` alone for 16 cycles in mid-traffic. One read of VERSION is
+       taken after the internal core reset rises and answered before
+       ``rst_n`` rises, and a second read follows the release.
+   * - ``random``
+     - A read of VERSION in the first cycle after both resets end, following
+       600 cycles of random inputs.
+   * - ``regs``
+     - Writes to VERSION with each of the 16 byte strobe combinations, with
+       all ones and with its own inverse, each followed by reads. Writes to
+       every alias and reads of every alias, as given below. Reads of 0x28,
+       0x2C and 0x30 in consecutive handshakes, in that order and in the
+       reverse order. Four writes to VERSION, each beside a read of it
+       offered 0 to 3 ``reg_clk`` cycles later, so that the read handshake
+       falls both with the write's last handshake and after it. VERSION in
+       tracking. ``reg_rst_n`` alone in mid-traffic and VERSION in the first
+       cycle after it.
+
+A decode of 0x2C that ignores one address bit also answers at another
+address. A read there shows the fault only where the expected value has 0 in
+the bits that VERSION sets. These are bits 1 and 8 in both products, bit 16
+with one engine and bit 17 with two. Every check that serves this purpose
+therefore expects a value with bits 1, 8, 16 and 17 at 0, and the testbench
+fails the check if its expected value has any of them set. DELTA and PILOT3
+are written with every other bit set, so that a leak of any kind shows. The
+ERROR_POWER sum is the first one in the case from symbol 1,920 on that is
+held for a whole pilot period without any of the four bits, and the
+testbench picks it from the case file. SYMBOLS counts the 7,680 symbols of
+the workload case, 0x00001E00, whose set bits are 9 to 12. The aliases and
+the values read there are given in the following table.
+
+.. list-table:: Aliases of 0x2C
+   :header-rows: 1
+   :widths: 18 16 22 44
+
+   * - Address
+     - Register
+     - Bit ignored
+     - Value read
+   * - 0x28
+     - ERROR_POWER
+     - 2
+     - 0 in regs. 0x000090A8 with two engines and 0x00009288 with one in
+       workload, the sum taken at symbol 1,983.
+   * - 0x24
+     - SYMBOLS
+     - 3
+     - 0 in regs, 0x00001E00 at the end of the workload pass
+   * - 0x3C
+     - PILOT3
+     - 4
+     - 0xFFFCFEFD, written in regs
+   * - 0x0C
+     - DELTA
+     - 5
+     - 0x0004FEFD, the 19-bit field written with 0xFFFCFEFD in regs
+   * - 0x2D, 0x2E, 0x2F
+     - None
+     - 1 and 0
+     - 0
+   * - 0x6C, 0xAC, 0xEC
+     - None
+     - 6, 7, or both
+     - 0
+
+The checks pass on the RTL of both products. The eleven block runs take
+between 10,181 cycles (regs) and 107,783 cycles (resets), and 1.7 s together
+in Verilator with either engine count. The pair run passes with both.
+
+The checks were seen to fail in every block run on release 1.1's RTL,
+where VERSION reads 0, and on copies of the register file whose VERSION
+decode ignores bit 2, 3, 4, 5, 6 or 7 or bits 1 and 0, whose decode ORs
+VERSION into the reads of 0x28, 0x24, 0x3C or 0x0C, whose VERSION has bit 0
+or bit 20 inverted, reads 0 during a core reset or in the first cycle after
+the register reset, or takes writes into its byte 0. A fault that moves
+VERSION to 0x0C, 0x3C, 0x6C or 0xAC also fails release 1.1's reset value
+checks, and one at 0x24 or 0x28 its counter and ERROR_POWER checks, before
+the alias reads are reached.
+
+Three of these faults stand in ``tests/faults`` and are planted again by
+sign-off's fault check of the ASAP7 block's release 1.2 configuration on
+every whole run: the decode that ORs VERSION into reads of 0x28 (bit 2
+ignored), the decode that ignores bits 1 and 0, and an engine count one too
+high. Each adds a patch to release 1.2's RTL patches in a copy of the
+project, and the bench must fail on it.
