@@ -60,7 +60,7 @@ $(BENCH_DIR)/bench: $(BENCH_FILES) $(call design_file,$(BENCH_CONFIG))
 bench: $(BENCH_DIR)/bench
 	@python3 -c 'import json; print("\n".join(json.load(open("$(call design_file,$(BENCH_CONFIG))"))["bench"]["plusargs"]))' \
 	    | while read -r plusargs; do \
-	        name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
+	        name=$$(echo $$plusargs | tr -d '+' | tr ' /' ',_'); \
 	        $(BENCH_DIR)/bench $$plusargs +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	        if grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; \
 	        then echo "pass $$name"; \
@@ -273,13 +273,29 @@ signoff-1.0:
 # Release 1.1: release 1.0's layouts, checked against their recorded
 # checksums, the ECO of both blocks and both pairs with their views, the
 # project's own checks on them, and the sign-off of the ECO's four levels.
-signoff:
+.PHONY: signoff-1.1
+signoff-1.1:
 	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds"
 	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds"
 	$(MAKE) eco-start eco-src
 	$(MAKE) eco-blocks
 	$(MAKE) eco-pairs
 	$(MAKE) -k eco-checks $(addprefix signoff-,$(ECO_CONFIGS))
+
+# Release 1.2: release 1.0's and 1.1's layouts, each checked against its
+# recorded checksums, the metal ECO of both blocks and both pairs with their
+# views, the project's own checks on them, and the sign-off of its four
+# levels, blocks first.
+signoff:
+	$(MAKE) pnr-asap7 pnr-ihp PNR_TARGET="pnr-route pnr-gds"
+	$(MAKE) pnr-pair-asap7 pnr-pair-ihp PNR_TARGET="pnr-route pnr-gds"
+	$(MAKE) eco-start eco-src
+	$(MAKE) eco-blocks
+	$(MAKE) eco-pairs
+	$(MAKE) metal-start metal-src
+	$(MAKE) metal-blocks
+	$(MAKE) metal-pairs
+	$(MAKE) -k metal-checks $(addprefix signoff-,$(METAL_CONFIGS))
 
 # The routed netlists against the RTL
 .PHONY: equiv-final

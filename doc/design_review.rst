@@ -359,7 +359,9 @@ in bits 15 to 8 and the number of rotation engines (2 on ASAP7, 1 on IHP) in
 bits 19 to 16, with the other bits 0. Releases 1.0 and 1.1 read 0 there. The
 change was reviewed before its RTL. The following table lists the cases that
 the register must survive and the faults found in the plan, with the test or
-run that is to hold each. No RTL, layout or test of release 1.2 exists yet.
+run that holds each. Rows 45 to 47 were found while the ECO was built, and
+row 43's fix was changed by a run (record *Release 1.2: the VERSION register
+in metal*).
 
 .. list-table:: Release 1.2 findings
    :header-rows: 1
@@ -425,9 +427,13 @@ run that is to hold each. No RTL, layout or test of release 1.2 exists yet.
        band N cluster, costs about 0.2 to 0.3 ns, which routing and spares
        cannot recover.
      - high
-     - The VERSION term joins the less critical cube input of each read
-       data pin that it sets, ahead of the OR gate that the core reset's
-       release net drives.
+     - The VERSION term joins each read data pin that it sets on its least
+       critical input. On ASAP7 that is the release's input of the read data
+       OR gate, with over 340 ps. On IHP both inputs of that OR gate carry
+       the core reset's path (0.35 to 0.40 ns and 0.65 to 0.73 ns), and a
+       first run through the release's input missed by 0.395 ns, so the term
+       joins both inputs of the hold term of the read multiplexer's last
+       gate, which keep over 8 ns.
      - Sign-off timing of both blocks at every corner, and the five worst
        paths of the run record.
    * - 44
@@ -437,3 +443,28 @@ run that is to hold each. No RTL, layout or test of release 1.2 exists yet.
      - The notes name, under ``layers``, the layers that the fix must not
        touch.
      - The frozen check of both blocks with ``layers`` set.
+   * - 45
+     - An open spare output can lie under other nets' wires on every track
+       above it. With that wiring held, the router finds no access point and
+       stops (two IHP spares).
+     - medium
+     - The plan lists such spares, and the rewire stage takes the next
+       nearest of the kind.
+     - The route stage of both blocks, with no violation and no unrouted
+       net.
+   * - 46
+     - A release net that gains or loses a pin is routed again whole, so it
+       leaves layers that the fix's own routes avoid. On IHP such nets leave
+       Metal5 and Via4, and a frozen table that names them fails.
+     - low
+     - ``layers`` names only layers that no rerouted net used: M6 to M9 and
+       V5 to V8 on ASAP7, TopMetal1, TopMetal2, TopVia1 and TopVia2 on IHP.
+     - The frozen check of both blocks, and the layer-by-layer GDS
+       comparison.
+   * - 47
+     - The fix's wires beside the IHP clock tree move the block's mean clock
+       arrival by 1 ps, which the pair's typed arrival tables then miss.
+     - low
+     - Release 1.2's pairs take their own arrival tables and port budgets,
+       written from the new block views.
+     - ``make metal-budgets`` and sign-off timing of both pairs.

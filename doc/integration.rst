@@ -357,8 +357,8 @@ not enter the block's outline on those layers. M8 and M9 are the chip's:
 the chip may fill them over the block as its own rules need, keeping its
 spacing from the block's M8 supply straps, on which its grid lands.
 
-9. Release 1.1 and spare cells
-==============================
+9. Releases 1.1 and 1.2 and spare cells
+=======================================
 
 Release 1.1 adds the read-only register ERROR_POWER at address 0x28
 (Loches-IRC interface specification, section 7.5) to release 1.0's routed
@@ -416,18 +416,95 @@ to its area, as the following table gives.
    Total   56 (448 gates)   68 (612 gates)
    ======  ===============  ===============
 
-A fix in metal alone takes the nearest cluster's cells. Its script starts
-from the routed database of the release, disconnects each chosen spare input
-from the cluster's tie-low net and connects it, and the spare output, to the
-nets of the fix, clears the wires of every net whose pins changed, and routes
-them with ``global_route -start_incremental``, ``global_route
--end_incremental`` and ``detailed_route``, with every cell locked. Its
-sign-off configuration holds the release's database under ``[frozen]`` with
-``keep = ["base_layers", "pins", "pin_order", "outline"]``, so that the same
-cells stand in the same places, fill included, and ``layers`` names the
-layers that the fix must leave unchanged, such as the supply straps' top
-layers. A fix that needs a register cannot be made in metal alone, since the
+A fix in metal alone takes the nearest cluster's cells, by the following
+procedure, which release 1.2 used first (section 9.1) and which is corrected
+here by what that use found.
+
+1. The fix starts from the release's routed database and DEF, which are read
+   and never written, with their checksums checked first.
+2. Each gate of the fix takes the nearest unused spare of its kind to the
+   pins that it joins. Its inputs leave the cluster's tie-low net for their
+   sources, its output drives a net of its own, and the pins of the release
+   that it takes over move to that net. Every cell keeps its place and size.
+   A spare whose open output lies under other nets' wires on every track
+   above it cannot be reached while those wires are held, and is listed in
+   the plan as shut in.
+3. Every net whose pins changed loses its wires: the fix's own nets, the
+   release nets that gain or lose a pin, and the tie-low nets of the
+   clusters used. No other net is routed. Those nets alone are routed in a
+   separate session from the DEF, in which every other net is made special
+   with its shapes as special wiring, and their routes are spliced into the
+   rewired DEF, which becomes the final layout. Global and detailed routing
+   on the routed database itself would move neighbouring nets and clock
+   trunks too.
+4. A rewired release net is routed again whole, so it can leave a layer that
+   the fix's own routes avoid. The sign-off configuration holds the release's
+   database under ``[frozen]`` with ``keep = ["placement", "base_layers",
+   "pins", "pin_order", "outline", "clock_tree"]``, and ``layers`` names the
+   layers that must stay unchanged, which can only be layers that no rerouted
+   net used. Goals bound cells added, removed, resized and moved at 0 and
+   nets rerouted at the fix's own count.
+5. On IHP the metal fill is drawn again over the whole block, and density is
+   checked at the block and the pair.
+6. The fix's wires beside the clock tree can move the block's mean clock
+   arrival by a picosecond, so the pair's arrival tables are written again
+   from the new views.
+
+A fix that needs a register cannot be made in metal alone, since the
 clusters hold no flop.
+
+9.1. Release 1.2
+----------------
+
+Release 1.2 adds the read-only VERSION register at address 0x2C (Loches-IRC
+interface specification, section 7.6) to release 1.1's routed blocks in metal
+alone. Cells, pins, pin order, outline and clock tree are release 1.1's, so a
+chip that takes release 1.1's views takes release 1.2's without a change to
+its floorplan. The views are written into ``build/metal/handoff/loches_irc_KIT``
+with the same names and manifest as in section 7. The pairs' rings stay as
+released in 1.0.
+
+The VERSION select is decoded from the read address register and the read
+strobe, partly from release 1.1's ERROR_POWER decode, and joins each read
+data bit that VERSION sets (bits 1, 8 and 17 on ASAP7, 1, 8 and 16 on IHP) on
+its least critical input. On ASAP7 that is the release's input of the read
+data OR gate, which keeps over 340 ps of setup. On IHP both inputs of that
+gate carry the core reset's path with under 0.75 ns, so the select joins the
+hold term of the read multiplexer's last gate (the read strobe's complement
+and the register's own output), which keeps over 8 ns. The spare cells that
+the fix used are given in the following table.
+
+.. table:: Spare gates used by release 1.2
+
+   ======  =========================================  ======================================
+   Band    ASAP7                                      IHP
+   ======  =========================================  ======================================
+   N       cluster 1: nand2, nor2, aoi21, inv_0,      cluster 1: nor2, nand2, mux2
+           inv_1
+   M       cluster 26: nor2, aoi21, inv_1; cluster    cluster 29: nand2, nor2, mux2;
+           30: aoi21                                  clusters 23 and 30: mux2
+   Total   9 gates                                    8 gates
+   ======  =========================================  ======================================
+
+The spare gates left after release 1.2 are given by band in the following
+table. On IHP ``spare_M_23_inv_1`` and ``spare_M_24_mux2`` are counted as
+left but are shut in by the release's wiring (step 2 above).
+
+.. table:: Spare gates left by band
+
+   ======  ================  ================
+   Band    ASAP7             IHP
+   ======  ================  ================
+   S1      40                63
+   S2      40                72
+   S3      88                153
+   M       252               283
+   N       19                33
+   Total   439 of 448        604 of 612
+   ======  ================  ================
+
+In band N, ASAP7 has two NAND2, two NOR2, two AOI21 and four inverters left,
+and IHP three NAND2, three NOR2 and three mux2.
 
 10. Known weaknesses
 ====================

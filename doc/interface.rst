@@ -370,6 +370,9 @@ The effect of each reset applied alone is given in the following table.
    * - CONTROL, DELTA, FLOOR, PILOT0 to PILOT3
      - Not affected
      - Return to their reset values
+   * - ID and VERSION (from release 1.2)
+     - Not affected, read in every cycle of the reset
+     - Not affected, read from the first access after the reset
    * - Pilot table seen by the core
      - Not affected
      - All entries 0 at once
@@ -818,7 +821,7 @@ every release. Software therefore tells the releases apart as follows.
 
 No other address changes in release 1.2. Every alias of 0x2C that a partial
 address decode would hit still reads as in release 1.1: the unaligned
-addresses 0x2D to 0x2F and 0x2C with bit 6 or bit 7 set (0x6C, 0xAC) read 0,
+addresses 0x2D to 0x2F and 0x2C with bit 6 or bit 7 set (0x6C, 0xAC, 0xEC) read 0,
 0x2C with bit 4 set is PILOT3 (0x3C), and ERROR_POWER (0x28), SYMBOLS (0x24)
 and DELTA (0x0C), which a decode that drops bit 2, 3 or 5 would hit, hold their
 own values.
@@ -841,7 +844,9 @@ a testbench must accept either.
      - The read returns the value before the write.
    * - A read whose handshake follows the write's later handshake by one
        cycle or more
-     - The read returns the written value.
+     - The read returns the written value, or for a read-only register
+       (ID, VERSION, the counters) its own value, since the write is
+       ignored.
    * - A write to CONTROL, FLOOR or DELTA between two opening symbols
      - No effect on the core until the next opening symbol (for DELTA, the
        next restart). Several writes in that time leave only the last.

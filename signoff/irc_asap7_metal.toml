@@ -172,6 +172,29 @@ text   = ["rounded[21]"]
 reason = "no engine output leaves 20 bits, because an R column and its row element stay below 2^19 - 500 for every sample, delta and k, so neither saturation arm is reached"
 
 # ----------------------------------------------------------------------------
+# Faults of the VERSION logic
+# ----------------------------------------------------------------------------
+
+# Each adds a patch to release 1.2's RTL in a copy of the project, which the
+# bench must catch: a decode that leaks VERSION into ERROR_POWER, one that
+# lets the unaligned addresses alias it, and a wrong engine count. The RTL is
+# the same on both products, so the ASAP7 block carries them.
+[[fault]]
+patch = "tests/faults/version_decode_bit2.patch"
+build = "make metal-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/version_decode_low_bits.patch"
+build = "make metal-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/version_engine_count.patch"
+build = "make metal-src"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
