@@ -329,10 +329,13 @@ $(eval $(call drc_draw_rules,irc_asap7,$(DRC_SEEDS),89.424,134.190,9,14,build/pn
 $(eval $(call drc_draw_rules,pair_asap7,$(PAIR_DRC_SEEDS),189.216,144.942,19,15,build/pnr/pair_asap7/final.gds))
 $(eval $(call drc_draw_rules,irc_asap7_eco,$(DRC_SEEDS),89.424,134.190,9,14,build/eco/pnr/irc_asap7/final.gds))
 $(eval $(call drc_draw_rules,pair_asap7_eco,$(PAIR_DRC_SEEDS),189.216,144.942,19,15,build/eco/pnr/pair_asap7/final.gds))
+$(eval $(call drc_draw_rules,irc_asap7_metal,$(DRC_SEEDS),89.424,134.190,9,14,build/metal/pnr/irc_asap7/final.gds))
+$(eval $(call drc_draw_rules,pair_asap7_metal,$(PAIR_DRC_SEEDS),189.216,144.942,19,15,build/metal/pnr/pair_asap7/final.gds))
 
-.PHONY: drc-draws eco-drc-draws
+.PHONY: drc-draws eco-drc-draws metal-drc-draws
 drc-draws: drc-draws-irc_asap7 drc-draws-pair_asap7
 eco-drc-draws: drc-draws-irc_asap7_eco drc-draws-pair_asap7_eco
+metal-drc-draws: drc-draws-irc_asap7_metal drc-draws-pair_asap7_metal
 
 # ----------------------------------------------------------------------------
 # Release 1.1: the error power ECO

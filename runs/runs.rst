@@ -94,6 +94,10 @@ leave out fill, decap and tap cells.
    50   IHP     ECO, final           -0.158 ns    -0.969 ns    +0.050 ns    14        0           992,667 um2     65,377
    51   IHP     ECO, final, GDS      +0.224 ns    0            +0.050 ns    14        0           992,827 um2     65,408
    52   IHP     ECO, final, GDS      +0.257 ns    0            +0.050 ns    14        0           993,108 um2     65,396
+   53   ASAP7   metal ECO, GDS       +23.2 ps     0            +8.1 ps      n/a       0           7,126.6 um2     46,900
+   54   IHP     metal ECO, final     -0.395 ns    -0.710 ns    +0.026 ns    n/a       0           993,108 um2     65,396
+   55   IHP     metal ECO, final     +0.148 ns    0            +0.027 ns    n/a       0           993,108 um2     65,396
+   56   IHP     metal ECO, GDS       +0.148 ns    0            +0.025 ns    n/a       0           993,108 um2     65,396
    ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
@@ -163,6 +167,17 @@ at sg13g2_buf_2, which gave the ready outputs back 0.047 ns (record
 block. Run 48's ASAP7 block was built again with run 52's scripts, byte for
 byte.
 
+Runs 53 to 56 are release 1.2's metal-only ECO on the routed blocks of runs
+48 and 52 (record *Release 1.2: the VERSION register in metal*). Their
+figures are timed on a database read from the final DEF, on which release
+1.1's unchanged IHP block gives +0.148 ns, not run 52's +0.257 ns, and
+overflow is not counted, since only the fix's nets are routed. Run 53 is
+release 1.2's ASAP7 block. Run 54 joined the VERSION select to the
+release's input of each IHP read data OR gate and missed setup. Run 55
+joined it to the hold term of the read multiplexer's last gate, with one
+spare mux2 on each of its two inputs, and run 56, release 1.2's IHP block,
+shares the enable's mux2 between the three bits.
+
 The runs that decided something have their own records, which are listed in
 the following table by title.
 
@@ -194,6 +209,7 @@ the following table by title.
    Runs 31 to 35: clock margin, scan enable and corner views  The clock margin and its pin checks, shift-mode timing, views at corner RC
    Release 1.0: clean rebuild and hand-off views              make signoff from a clean checkout of the release, hand-off folders, CI
    Release 1.1: the error power ECO                           The functional ECO, its cone copy and rectification, frozen figures, IHP setup, close-out
+   Release 1.2: the VERSION register in metal                 The metal-only ECO of release 1.2: spares, held wiring, worst paths, checks
    =========================================================  ===============================================================================
 
 2. Final layouts
