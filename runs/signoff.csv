@@ -187,7 +187,7 @@ pair_ihp_metal,max_delays_ns,45.208
 pair_ihp_metal,multicycles,-3
 pair_ihp_metal,period_ns,5.208
 pair_ihp_metal,power_mw,184.605
-pair_ihp_metal,setup_slack_ns,0.073642
+pair_ihp_metal,setup_slack_ns,0.074643
 pair_ihp_metal,synth_cells,0
 pair_ihp_metal,timed_endpoints,1386
 pair_ihp_metal,wire_length_um,28271.7

@@ -64,7 +64,7 @@ if {$::irc::kit eq "asap7"} {
     set ::irc::load                 0.010
 
     array set ::irc::block_arrival {
-        clk,slow          1.340  clk,typical       0.855  clk,fast          0.585
+        clk,slow          1.341  clk,typical       0.856  clk,fast          0.585
         reg_clk,slow      0.663  reg_clk,typical   0.425  reg_clk,fast      0.292
     }
     array set ::irc::planned_ring {slow 0.300 fast 0.140}
