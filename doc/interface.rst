@@ -382,7 +382,8 @@ The effect of each reset applied alone is given in the following table.
    * - Commands
      - A command whose first core cycle meets the internal core reset is
        lost
-     - A command whose response is cut off by the reset has no effect
+     - A command has no effect when E is at or before the edge that would
+       raise ``cfg_bvalid``, and has acted when E is later (section 3.4)
    * - Pass-through
      - Not affected, the register has no reset
      - Not affected
@@ -457,8 +458,10 @@ latency of exactly two cycles.
 -------------
 
 Each branch is an AXI4-Stream slave. A sample is taken at a rising edge of
-``clk`` at which ``tvalid`` and ``tready`` are both high. ``tready`` is high
-while the branch's 16-entry FIFO has room and the core is out of reset.
+``clk`` at which ``tvalid`` and ``tready`` are both high. Each branch has a
+16-entry FIFO. ``tready`` is high while the FIFO holds fewer than 15 samples,
+not counting one taken at the last edge, and the core is out of reset, so a
+FIFO fills to 15 or 16 samples.
 Samples arrive at two per symbol and branch, one every 4 cycles on average.
 ``tdata`` holds the 12-bit I and Q parts of the sample as two's complement
 numbers. ``tuser`` marks the sample s(0) of a frame, which is the first T/2
@@ -468,7 +471,8 @@ results to be defined bit-exactly.
 5.2 Alignment
 -------------
 
-Each branch FIFO discards samples until its first marker. When both FIFO heads
+Each branch FIFO discards samples until its first marker. Later samples, a
+later marker included, wait behind the held marker. When both FIFO heads
 are markers the branches are aligned and are read in lockstep, one pair at a
 time, and the STATUS bit ``aligned`` is 1. While the branches are not aligned,
 if one branch's marker waits in its FIFO and the other branch has not delivered
@@ -478,7 +482,8 @@ expiry does not apply while the branches are aligned.
 
 While aligned, a branch that stops delivering samples is waited for. The other
 branch's samples collect in its FIFO, also behind a marker at its head, and its
-``tready`` falls when the FIFO is full (section 5.1). Alignment is kept. When
+``tready`` falls as the FIFO fills (section 5.1). A running branch so runs 15 or
+16 samples ahead of a stopped one. Alignment is kept. When
 the stopped branch resumes, the symbols are those that the branches give
 without the stop, only later. While aligned, if both FIFOs hold a sample and
 only one head is a marker, alignment is lost, both FIFOs are emptied and both
@@ -662,6 +667,10 @@ The four counters are 32 bits wide, wrap at 2^32, and are kept in the core
 domain. ROWS_ABSORBED divided into the cycles of a run gives the mean update
 interval (16 cycles with two rotation engines, 32 with one). ROWS_DROPPED is 0
 in normal operation, since each absorbed row finds the holding buffer empty.
+ROWS_ABSORBED counts a row, and SOLVES a publication, after the edge that takes
+the symbol's last sample and at the latest II + 8 cycles (rows) or one cycle
+(publications) after that symbol is first offered. The cycle within that window
+is free.
 
 The STATUS bits have the following meaning. ``aligned`` is 1 while the branches
 are read in lockstep. ``tracking`` is the mode in force. ``FLOOR_HIT`` is set
@@ -760,8 +769,8 @@ after which it is offered, or earlier when other symbols are ahead of it in the
 FIFO, so ERROR_POWER changes at the latest two cycles after symbol 63 is first
 offered.
 
-ERROR_POWER reads 0 after a core reset and from the first cycle of a register
-read after ``rst_n`` falls, as the other core state does (section 3.3). A
+ERROR_POWER reads 0 from just after the second ``clk`` edge at which ``rst_n``
+is low, as the other core state does (section 3.3). A
 restart, by a command or by a core reset, takes effect at an opening symbol
 (section 7.4). At that symbol ERROR_POWER becomes 0, at the edge at which that
 symbol's own sum would be taken, and the sum in progress is discarded. A period

@@ -183,9 +183,12 @@ the same samples give the same R and outputs whatever the stalls.
    2             16           index modulo 2 is 0         32 for 30 rotations
    ============  ===========  ==========================  ==========================
 
-A selected row waits in a one-entry buffer for the array's next slot. Symbols are
-at least 8 cycles apart, so a selected row never finds the buffer full. If it did,
-the row would be dropped and counted in ``ROWS_DROPPED``.
+A selected row waits in a one-entry buffer for the array's next slot. A row that
+finds the buffer full is dropped and counted in ``ROWS_DROPPED``. With frames
+that are a multiple of 64 symbols a selected row never finds the buffer full.
+Otherwise two selected rows can come one symbol apart and the second is dropped.
+A restart whose opening row is dropped keeps R and takes no snapshot at that
+opening.
 
 4. Arithmetic
 =============
