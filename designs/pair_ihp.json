@@ -14,6 +14,7 @@
     "rtl/irc_cordic_vector.sv",
     "rtl/irc_core_ctrl.sv",
     "rtl/irc_deskew.sv",
+    "rtl/irc_error_power.sv",
     "rtl/irc_out_fifo.sv",
     "rtl/irc_passthrough.sv",
     "rtl/irc_qr_array.sv",
@@ -77,6 +78,7 @@
       "rtl/irc_cordic_vector.sv",
       "rtl/irc_core_ctrl.sv",
       "rtl/irc_deskew.sv",
+      "rtl/irc_error_power.sv",
       "rtl/irc_out_fifo.sv",
       "rtl/irc_passthrough.sv",
       "rtl/irc_qr_array.sv",

@@ -16,7 +16,7 @@ if __package__ in (None, ""):
 from model.arith import to_signed, to_unsigned
 from model.deskew import Sample
 from model.loches import PERIOD, TRACKING, LochesIrc
-from model.registers import (BEFORE_STREAM, COMMAND, COMMAND_RESTART, COMMAND_TRACK,
+from model.registers import (BEFORE_STREAM, COMMAND, COMMAND_ACQUIRE, COMMAND_RESTART, COMMAND_TRACK,
                              CONTROL, DELTA, FLOOR, Write, control_word, pilot_writes)
 from model.stimulus import Channel, Stimulus, polar
 
@@ -165,7 +165,31 @@ def branchloss():
     return Case("branchloss", stimulus, writes)
 
 
-CASES = (workload, restart, config, fullscale, branchloss)
+# Mode changes, a QAM change and a restart fall on symbols of index 32 of the
+# 64-symbol pilot period, and a second restart on index 0.
+def midperiod():
+    seed     = 606
+    pilots   = pilot_table(seed)
+    channel  = Channel(DESIRED, scaled(OTHER, 0.6), noise=14.0)
+    stimulus = Stimulus(seed, FRAME, pilots)
+    stimulus.append(672, channel)
+    stimulus.append(384, channel, qam=1)
+    stimulus.append(256, channel, qam=2)
+    stimulus.append(928, channel)
+    stimulus.append(160, channel, qam=2)
+    stimulus.append(160, channel)
+    writes = (before_stream((CONTROL, control_word(1, 6)))
+              + pilot_writes(pilots)
+              + at_opening(672, (COMMAND, COMMAND_TRACK))
+              + at_opening(1056, (CONTROL, control_word(2, 6)))
+              + at_opening(1312, (COMMAND, COMMAND_RESTART))
+              + at_opening(1920, (COMMAND, COMMAND_RESTART))
+              + at_opening(2240, (COMMAND, COMMAND_TRACK))
+              + at_opening(2400, (COMMAND, COMMAND_ACQUIRE)))
+    return Case("midperiod", stimulus, writes)
+
+
+CASES = (workload, restart, config, fullscale, branchloss, midperiod)
 
 
 # ----------------------------------------------------------------------------
@@ -204,6 +228,7 @@ def write_case(folder, case, result):
     write_lines(folder / "cmd.mem", [f"{write_word(write):014x}" for write in ordered_writes(case.writes)]
                 + [END_OF_LIST])
     write_lines(folder / "sym.mem", [f"{symbol_word(y):08x}" for y in result.symbols])
+    write_lines(folder / "error.mem", [f"{value:08x}" for value in result.error_power])
 
     weights = []
     for publication in result.publications:

@@ -9,6 +9,7 @@ from dataclasses import dataclass, field
 from model import arith
 from model.combiner import combine
 from model.deskew import align_branches, form_regressors
+from model.error_power import ErrorPower
 from model.qr import qr_update_row, r_init
 from model.registers import (BEFORE_STREAM, COMMAND, COMMAND_ACQUIRE, COMMAND_CLEAR_FLOOR,
                              COMMAND_RESTART, COMMAND_TRACK, PILOT0, Configuration, apply_write)
@@ -66,6 +67,7 @@ class Result:
     floor_hit_ambiguous: bool
     trace:               list
     events:              dict = field(default_factory=dict)
+    error_power:         list = field(default_factory=list)
 
 
 class LochesIrc:
@@ -177,6 +179,7 @@ class LochesIrc:
         if absorbed:
             self.absorb(make_row(symbol.regressor, reference), symbol.number, opening)
 
+        self.error_powers.append(self.error_power.update(symbol.sym_index, y, reference, restart))
         self.trace.append(Trace(symbol.number, symbol.sym_index, symbol.regressor, self.active, y,
                                 reference, self.mode, self.active_config.qam, self.active_config.k,
                                 absorbed, restart))
@@ -202,6 +205,8 @@ class LochesIrc:
         self.publications  = []
         self.solutions     = []
         self.trace         = []
+        self.error_power   = ErrorPower()
+        self.error_powers  = []
 
     def run(self, branch0, branch1, writes):
         self.reset()
@@ -222,4 +227,5 @@ class LochesIrc:
         definite = any(solution.floor_hit for solution in self.solutions if not solution.cancelled)
         possible = any(solution.floor_hit for solution in self.solutions)
         return Result(outputs, self.publications, self.solutions, self.rows_absorbed,
-                      possible, possible != definite, self.trace, dict(arith.events))
+                      possible, possible != definite, self.trace, dict(arith.events),
+                      self.error_powers)

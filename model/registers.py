@@ -15,6 +15,8 @@ ROWS_ABSORBED  = 0x18
 ROWS_DROPPED   = 0x1C
 SOLVES         = 0x20
 SYMBOLS        = 0x24
+ERROR_POWER    = 0x28
+VERSION        = 0x2C
 PILOT0         = 0x30
 WEIGHT0_I      = 0x40
 
@@ -22,6 +24,9 @@ COMMAND_RESTART     = 1 << 0
 COMMAND_CLEAR_FLOOR = 1 << 1
 COMMAND_TRACK       = 1 << 2
 COMMAND_ACQUIRE     = 1 << 3
+
+RELEASE_MAJOR   = 1
+RELEASE_MINOR   = 2
 
 K_MIN           = 3
 K_MAX           = 10
@@ -67,3 +72,8 @@ def apply_write(configuration, write):
 def pilot_writes(table):
     return [Write(BEFORE_STREAM, PILOT0 + 4 * word, (table >> (32 * word)) & 0xFFFFFFFF)
             for word in range(4)]
+
+
+def version_value(rotators):
+    """VERSION: engine count, major and minor release"""
+    return (rotators << 16) | (RELEASE_MAJOR << 8) | RELEASE_MINOR

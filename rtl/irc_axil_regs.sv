@@ -5,6 +5,9 @@
 
 module irc_axil_regs
   import irc_pkg::*;
+#(
+  parameter int ROTATORS = ROTATORS_DEFAULT
+)
 (
   input  logic                                        reg_clk,
   input  logic                                        reg_rst,
@@ -44,6 +47,7 @@ module irc_axil_regs
   input  logic [COUNTER_WIDTH-1:0]                    rows_dropped,
   input  logic [COUNTER_WIDTH-1:0]                    solves,
   input  logic [COUNTER_WIDTH-1:0]                    symbols,
+  input  logic [ERROR_POWER_WIDTH-1:0]                error_power,
   input  logic [ELEMENTS-1:0][1:0][WEIGHT_WIDTH-1:0]  weights
 );
 
@@ -234,6 +238,9 @@ module irc_axil_regs
   logic                  ar_take;
   logic                  rvalid_next;
   logic [DATA_WIDTH-1:0] read_value;
+  logic [DATA_WIDTH-1:0] version_value;
+
+  assign version_value = {12'd0, 4'(ROTATORS), RELEASE_MAJOR, RELEASE_MINOR};
 
   assign cfg_arready = arready_q & ~reg_rst;
   assign cfg_rvalid  = rvalid_q  & ~reg_rst;
@@ -276,6 +283,8 @@ module irc_axil_regs
       ADDR_ROWS_DROPPED:  read_value = core_rst ? '0 : rows_dropped;
       ADDR_SOLVES:        read_value = core_rst ? '0 : solves;
       ADDR_SYMBOLS:       read_value = core_rst ? '0 : symbols;
+      ADDR_ERROR_POWER:   read_value = core_rst ? '0 : error_power;
+      ADDR_VERSION:       read_value = version_value;
       default: begin
         if (ar_addr[7:4] == ADDR_PILOT0[7:4] && ar_addr[1:0] == 2'd0) begin
           read_value = pilot[32*ar_addr[3:2] +: 32];

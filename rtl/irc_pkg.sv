@@ -39,6 +39,8 @@ package irc_pkg;
   localparam int K_WIDTH            = 4;
   localparam int QAM_WIDTH          = 2;
   localparam int COUNTER_WIDTH      = 32;
+  localparam int ERROR_WIDTH        = Y_WIDTH + 1;
+  localparam int ERROR_POWER_WIDTH  = 32;
 
   // --------------------------------------------------------------------------
   // Symbol timing
@@ -76,6 +78,8 @@ package irc_pkg;
   localparam logic [7:0] ADDR_ROWS_DROPPED  = 8'h1C;
   localparam logic [7:0] ADDR_SOLVES        = 8'h20;
   localparam logic [7:0] ADDR_SYMBOLS       = 8'h24;
+  localparam logic [7:0] ADDR_ERROR_POWER   = 8'h28;
+  localparam logic [7:0] ADDR_VERSION       = 8'h2C;
   localparam logic [7:0] ADDR_PILOT0        = 8'h30;
   localparam logic [7:0] ADDR_WEIGHT0_I     = 8'h40;
 
@@ -84,6 +88,8 @@ package irc_pkg;
 
   // Register contents
   localparam logic [31:0] ID_VALUE          = 32'h4C49_5243;
+  localparam logic [7:0]  RELEASE_MAJOR     = 8'd1;
+  localparam logic [7:0]  RELEASE_MINOR     = 8'd2;
   localparam logic [1:0]  QAM_RESET         = 2'd0;
   localparam logic [3:0]  K_RESET           = 4'd6;
   localparam logic [3:0]  K_MIN             = 4'd3;

@@ -287,6 +287,23 @@ module loches_irc
   );
 
   // --------------------------------------------------------------------------
+  // Error power
+  // --------------------------------------------------------------------------
+
+  logic [ERROR_POWER_WIDTH-1:0] error_power;
+
+  irc_error_power u_error_power (
+    .clk           (clk),
+    .rst           (rst),
+    .row_valid     (row_valid),
+    .row_index     (row_index),
+    .row_restart   (row_restart),
+    .row_reference (row[ELEMENTS]),
+    .symbol        (out_data),
+    .error_power   (error_power)
+  );
+
+  // --------------------------------------------------------------------------
   // Core control and register file
   // --------------------------------------------------------------------------
 
@@ -334,7 +351,9 @@ module loches_irc
     .symbols_count       (symbols_count)
   );
 
-  irc_axil_regs u_regs (
+  irc_axil_regs #(
+    .ROTATORS (ROTATORS)
+  ) u_regs (
     .reg_clk       (reg_clk),
     .reg_rst       (reg_rst),
     .scan_en       (scan_en),
@@ -367,6 +386,7 @@ module loches_irc
     .rows_dropped  (rows_dropped_count),
     .solves        (solves_count),
     .symbols       (symbols_count),
+    .error_power   (error_power),
     .weights       (weights)
   );
 

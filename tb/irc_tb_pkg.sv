@@ -19,6 +19,8 @@ package irc_tb_pkg;
   localparam logic [7:0] ADDR_ROWS_DROPPED  = 8'h1C;
   localparam logic [7:0] ADDR_SOLVES        = 8'h20;
   localparam logic [7:0] ADDR_SYMBOLS       = 8'h24;
+  localparam logic [7:0] ADDR_ERROR_POWER   = 8'h28;
+  localparam logic [7:0] ADDR_VERSION       = 8'h2C;
   localparam logic [7:0] ADDR_PILOT0        = 8'h30;
   localparam logic [7:0] ADDR_PILOT1        = 8'h34;
   localparam logic [7:0] ADDR_PILOT2        = 8'h38;
@@ -34,6 +36,7 @@ package irc_tb_pkg;
   localparam logic [31:0] DELTA_RESET   = 32'h0000_0400;
   localparam logic [31:0] FLOOR_RESET   = 32'h0000_0010;
   localparam logic [31:0] FIELD19_MASK  = 32'h0007_FFFF;
+  localparam logic [31:0] ERROR_FULL    = 32'hFFFF_FFFF;
 
   localparam int STATUS_ALIGNED   = 0;
   localparam int STATUS_TRACKING  = 1;
@@ -55,6 +58,38 @@ package irc_tb_pkg;
   localparam int MAX_WEIGHTS  = 1 << 12;
   localparam int MAX_COMMANDS = 256;
   localparam int NO_SYMBOL    = 16'hFFFF;
+
+  // --------------------------------------------------------------------------
+  // ERROR_POWER update
+  // --------------------------------------------------------------------------
+
+  // A symbol's update edge is ERROR_LATENCY edges after its last branch
+  // transfer when it waits for nothing, and at most ERROR_AFTER_OFFER edges
+  // after it is first offered when it waits. Held values shorter than
+  // ERROR_HELD symbols need not be read.
+  localparam int ERROR_LATENCY     = 16;
+  localparam int ERROR_AFTER_OFFER = 2;
+  localparam int ERROR_HELD        = 32;
+  localparam int PILOT_PERIOD      = 64;
+
+  // --------------------------------------------------------------------------
+  // VERSION
+  // --------------------------------------------------------------------------
+
+  // VERSION_BITS holds the bits that VERSION sets in either product. A
+  // partial decode that lets VERSION into another register's read shows only
+  // where that register's value has these bits at 0.
+  localparam logic [15:0] RELEASE_NUMBER = 16'h0102;
+  localparam logic [31:0] VERSION_BITS   = 32'h0003_0102;
+
+  // Addresses that 0x2C becomes with one of bits 5 to 2 changed, with bits
+  // 1 and 0 other than 00, or with bits 7 and 6 other than 00
+  localparam logic [7:0] VERSION_ALIASES [10] = '{8'h0C, 8'h3C, 8'h24, 8'h28, 8'h2D, 8'h2E, 8'h2F, 8'h6C, 8'hAC,
+                                                  8'hEC};
+
+  function automatic logic [31:0] version_value(int rotators);
+    return {12'd0, 4'(rotators), RELEASE_NUMBER};
+  endfunction
 
   // --------------------------------------------------------------------------
   // Register write model
@@ -109,7 +144,7 @@ package irc_tb_pkg;
   endfunction
 
   function automatic bit is_dynamic(logic [7:0] address);
-    return (address >= ADDR_STATUS && address <= ADDR_SYMBOLS)
+    return (address >= ADDR_STATUS && address <= ADDR_ERROR_POWER)
            || (address >= ADDR_WEIGHT0_I && address < ADDR_WEIGHT0_I + 8'h20);
   endfunction
 

@@ -186,6 +186,7 @@ module loches_irc_pair_tb;
   logic [24:0] case_br0          [2 * MAX_SAMPLES];
   logic [24:0] case_br1          [2 * MAX_SAMPLES];
   logic [31:0] case_sym          [2 * MAX_SYMBOLS];
+  logic [31:0] case_error        [2 * MAX_SYMBOLS];
   logic [31:0] case_weight       [2 * MAX_WEIGHTS];
   logic [55:0] case_cmd          [2 * MAX_COMMANDS];
   logic [31:0] case_meta         [16];
@@ -206,6 +207,24 @@ module loches_irc_pair_tb;
     $fclose(descriptor);
   endtask
 
+  // Lines other than comments and blank lines
+  function automatic int count_words(input string path);
+    int    descriptor;
+    int    count;
+    string line;
+    count      = 0;
+    descriptor = $fopen(path, "r");
+    while (descriptor != 0 && $fgets(line, descriptor) > 0) begin
+      if (line.len() > 1 && line.substr(0, 1) != "//") begin
+        count++;
+      end
+    end
+    if (descriptor != 0) begin
+      $fclose(descriptor);
+    end
+    return count;
+  endfunction
+
   task automatic load_case(input int instance_index, input string name);
     string folder;
     int    base;
@@ -217,6 +236,7 @@ module loches_irc_pair_tb;
     require_file({folder, "/weights.mem"});
     require_file({folder, "/cmd.mem"});
     require_file({folder, "/meta.mem"});
+    require_file({folder, "/error.mem"});
     for (int index = 0; index < MAX_COMMANDS; index++) begin
       case_cmd[instance_index * MAX_COMMANDS + index] = {56{1'b1}};
     end
@@ -239,6 +259,11 @@ module loches_irc_pair_tb;
     $readmemh({folder, "/br0.mem"}, case_br0, instance_index * MAX_SAMPLES);
     $readmemh({folder, "/br1.mem"}, case_br1, instance_index * MAX_SAMPLES);
     $readmemh({folder, "/sym.mem"}, case_sym, instance_index * MAX_SYMBOLS);
+    $readmemh({folder, "/error.mem"}, case_error, instance_index * MAX_SYMBOLS);
+    if (count_words({folder, "/error.mem"}) != case_symbols[instance_index]) begin
+      fail($sformatf("case %s: error.mem holds %0d words for %0d symbols", name, count_words({folder, "/error.mem"}),
+                     case_symbols[instance_index]));
+    end
     if (case_publications[instance_index] > 0) begin
       $readmemh({folder, "/weights.mem"}, case_weight, instance_index * MAX_WEIGHTS);
     end
@@ -385,6 +410,7 @@ module loches_irc_pair_tb;
 
   int take_edge       [2][4];
   int latency_checked [2];
+  int offer_edge      [2][MAX_SYMBOLS];
 
   function automatic int later_edge(int unit, int sample);
     if (sample_edge[unit][0][sample] > sample_edge[unit][1][sample]) begin
@@ -427,6 +453,9 @@ module loches_irc_pair_tb;
       for (int index = 0; index < 4; index++) begin
         take_edge[unit][index] = -ENDLESS;
       end
+      for (int index = 0; index < MAX_SYMBOLS; index++) begin
+        offer_edge[unit][index] = -1;
+      end
     end
     forever begin
       @(negedge clk);
@@ -453,6 +482,7 @@ module loches_irc_pair_tb;
 
         // issue latency of a newly offered symbol
         if (sym_tvalid[unit] === 1'b1 && !held[unit] && sym_count[unit] < case_symbols[unit]) begin
+          offer_edge[unit][sym_count[unit]] = edge_count;
           check_latency(unit, sym_count[unit]);
         end
 
@@ -527,6 +557,9 @@ module loches_irc_pair_tb;
     master_idle(unit);
   endtask
 
+  int          read_accept_edge [2];
+  logic [31:0] version_expected;
+
   task automatic reg_read(input int unit, input logic [7:0] address, output logic [31:0] data);
     bit address_fire;
     bit response_fire;
@@ -542,8 +575,9 @@ module loches_irc_pair_tb;
         fail($sformatf("instance %0d: read of %h not taken", unit, address));
       end
     end while (!address_fire);
-    cfg_arvalid[unit] = 1'b0;
-    waited            = 0;
+    read_accept_edge[unit] = edge_count - 1;
+    cfg_arvalid[unit]      = 1'b0;
+    waited                 = 0;
     do begin
       response_fire = (cfg_rvalid[unit] === 1'b1);
       data          = cfg_rdata[unit];
@@ -563,7 +597,99 @@ module loches_irc_pair_tb;
     logic [31:0] value;
     reg_read(unit, address, value);
     if (value !== expected) begin
-      fail($sformatf("instance %0d, case %s: %s expected %h, got %h", unit, case_name[unit], what, expected, value));
+      fail($sformatf("instance %0d, case %s: %s, register %h expected %h, got %h", unit, case_name[unit], what, address,
+                     expected, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Error power
+  // ==========================================================================
+
+  // Line n of error.mem is the value from symbol n's update edge on, which
+  // lies between ERROR_LATENCY edges after its last sample and
+  // ERROR_AFTER_OFFER edges after it is first offered. A read whose data
+  // register loads at edge L returns the value of the last symbol updated
+  // before L, or where the update edge is L itself, the value before or after.
+  int error_known    [2];
+  int error_possible [2];
+  int error_reads    [2];
+  int error_held     [2];
+  bit error_seen     [2][MAX_SYMBOLS];
+
+  function automatic logic [31:0] error_after(int unit, int symbol);
+    return (symbol < 0) ? 32'd0 : case_error[unit * MAX_SYMBOLS + symbol];
+  endfunction
+
+  function automatic int next_change(int unit, int symbol);
+    int next;
+    next = symbol + 1;
+    while (next < case_symbols[unit] && error_after(unit, next) === error_after(unit, next - 1)) begin
+      next++;
+    end
+    return next;
+  endfunction
+
+  function automatic bit last_sample_taken(int unit, int symbol);
+    return sample_edge[unit][0][2 * symbol + 1] >= 0 && sample_edge[unit][1][2 * symbol + 1] >= 0;
+  endfunction
+
+  task automatic error_read(input int unit, input string what);
+    logic [31:0] value;
+    int          load_edge;
+    int          first;
+    int          last;
+    bit          matched;
+    reg_read(unit, ADDR_ERROR_POWER, value);
+    load_edge = read_accept_edge[unit] + 2;
+    while (error_known[unit] + 1 < case_symbols[unit] && offer_edge[unit][error_known[unit] + 1] >= 0
+           && offer_edge[unit][error_known[unit] + 1] + ERROR_AFTER_OFFER < load_edge) begin
+      error_known[unit]++;
+    end
+    while (error_possible[unit] + 1 < case_symbols[unit] && last_sample_taken(unit, error_possible[unit] + 1)
+           && later_edge(unit, 2 * error_possible[unit] + 3) + ERROR_LATENCY <= load_edge) begin
+      error_possible[unit]++;
+    end
+    first   = (error_known[unit] < error_possible[unit]) ? error_known[unit] : error_possible[unit];
+    last    = (error_known[unit] < error_possible[unit]) ? error_possible[unit] : error_known[unit];
+    matched = 1'b0;
+    for (int symbol = first; symbol <= last; symbol++) begin
+      if (value === error_after(unit, symbol)) begin
+        matched = 1'b1;
+        if (symbol >= 0) begin
+          error_seen[unit][symbol] = 1'b1;
+        end
+      end
+    end
+    error_reads[unit]++;
+    if (!matched) begin
+      fail($sformatf("instance %0d, case %s, %s: ERROR_POWER %h with the data register loaded at edge %0d, expected %h, the value after symbol %0d%s",
+                     unit, case_name[unit], what, value, load_edge, error_after(unit, first), first,
+                     (error_after(unit, last) === error_after(unit, first)) ? ""
+                         : $sformatf(", or %h after symbol %0d", error_after(unit, last), last)));
+    end
+  endtask
+
+  // Every value held for ERROR_HELD symbols or more, and the last, was read
+  task automatic error_coverage(input int unit);
+    int start;
+    int next;
+    bit seen;
+    start = 0;
+    while (start < case_symbols[unit]) begin
+      next = next_change(unit, start);
+      if (next - start >= ERROR_HELD || next >= case_symbols[unit]) begin
+        seen = 1'b0;
+        for (int symbol = start; symbol < next; symbol++) begin
+          seen |= error_seen[unit][symbol];
+        end
+        if (!seen) begin
+          fail($sformatf("instance %0d, case %s: no read returned ERROR_POWER %h, held from symbol %0d to %0d", unit,
+                         case_name[unit], error_after(unit, start), start, next - 1));
+        end
+        error_held[unit]++;
+      end
+      start = next;
     end
   endtask
 
@@ -577,12 +703,23 @@ module loches_irc_pair_tb;
     int          solves_seen;
     int          progress_edge;
     int          progress_count;
+    bit          error_turn;
     logic [31:0] solves;
     logic [31:0] value;
 
     // registers to their reset values and the writes before the stream
     cmd_base = unit * MAX_COMMANDS;
     reg_check(unit, ADDR_ID, ID_VALUE, "ID");
+    reg_check(unit, ADDR_VERSION, version_expected, "VERSION");
+    reg_check(unit, ADDR_ERROR_POWER, 32'd0, "ERROR_POWER after reset");
+    error_known[unit]    = -1;
+    error_possible[unit] = -1;
+    error_reads[unit]    = 0;
+    error_held[unit]     = 0;
+    error_turn           = 1'b0;
+    for (int index = 0; index < MAX_SYMBOLS; index++) begin
+      error_seen[unit][index] = 1'b0;
+    end
     for (int index = 0; index < cmd_first_timed[unit]; index++) begin
       reg_write(unit, case_cmd[cmd_base + index][39:32], case_cmd[cmd_base + index][31:0]);
     end
@@ -598,7 +735,11 @@ module loches_irc_pair_tb;
           && stream_sent[unit][0] >= 2 * case_cmd[cmd_base + cmd_next][55:40] + 1) begin
         reg_write(unit, case_cmd[cmd_base + cmd_next][39:32], case_cmd[cmd_base + cmd_next][31:0]);
         cmd_next++;
+      end else if (error_turn) begin
+        error_turn = 1'b0;
+        error_read(unit, "during the case");
       end else begin
+        error_turn = 1'b1;
         reg_read(unit, ADDR_SOLVES, solves);
         if (solves != solves_seen) begin
           if (solves != solves_seen + 1 || solves_seen >= case_publications[unit]) begin
@@ -629,6 +770,9 @@ module loches_irc_pair_tb;
     reg_check(unit, ADDR_ROWS_ABSORBED, case_rows[unit], "ROWS_ABSORBED");
     reg_check(unit, ADDR_ROWS_DROPPED, 32'd0, "ROWS_DROPPED");
     reg_check(unit, ADDR_SYMBOLS, case_symbols[unit], "SYMBOLS");
+    reg_check(unit, ADDR_VERSION, version_expected, "VERSION at the end of the case");
+    error_read(unit, "end of the case");
+    error_coverage(unit);
     reg_read(unit, ADDR_STATUS, value);
     if (value[STATUS_FLOOR_HIT] != case_floor_hit[unit][0]) begin
       fail($sformatf("instance %0d: FLOOR_HIT %b, expected %b", unit, value[STATUS_FLOOR_HIT],
@@ -640,6 +784,8 @@ module loches_irc_pair_tb;
     end
     $display("instance %0d, case %s: %0d symbols and %0d weight sets matched, %0d symbol latencies checked", unit,
              case_name[unit], sym_count[unit], solves_seen, latency_checked[unit]);
+    $display("instance %0d, case %s: ERROR_POWER %0d reads, %0d held values read", unit, case_name[unit],
+             error_reads[unit], error_held[unit]);
   endtask
 
   // ==========================================================================
@@ -693,7 +839,8 @@ module loches_irc_pair_tb;
     rotators = 2;
 `endif
     void'($value$plusargs("rotators=%d", rotators));
-    suffix = (rotators == 1) ? "_r1" : "";
+    version_expected = version_value(rotators);
+    suffix           = (rotators == 1) ? "_r1" : "";
     if (!$value$plusargs("case0=%s", name)) begin
       name = "workload";
     end

@@ -163,6 +163,7 @@ module loches_irc_tb;
   logic [24:0] case_br0     [MAX_SAMPLES];
   logic [24:0] case_br1     [MAX_SAMPLES];
   logic [31:0] case_sym     [MAX_SYMBOLS];
+  logic [31:0] case_error   [MAX_SYMBOLS];
   logic [31:0] case_weight  [MAX_WEIGHTS];
   logic [55:0] case_cmd     [MAX_COMMANDS];
   logic [31:0] case_meta    [8];
@@ -183,6 +184,24 @@ module loches_irc_tb;
     $fclose(descriptor);
   endtask
 
+  // Lines other than comments and blank lines
+  function automatic int count_words(input string path);
+    int    descriptor;
+    int    count;
+    string line;
+    count      = 0;
+    descriptor = $fopen(path, "r");
+    while (descriptor != 0 && $fgets(line, descriptor) > 0) begin
+      if (line.len() > 1 && line.substr(0, 1) != "//") begin
+        count++;
+      end
+    end
+    if (descriptor != 0) begin
+      $fclose(descriptor);
+    end
+    return count;
+  endfunction
+
   task automatic load_case(input string name);
     string folder;
     folder    = {case_root, "/", name};
@@ -193,6 +212,7 @@ module loches_irc_tb;
     require_file({folder, "/weights.mem"});
     require_file({folder, "/cmd.mem"});
     require_file({folder, "/meta.mem"});
+    require_file({folder, "/error.mem"});
     for (int index = 0; index < 8; index++) begin
       case_meta[index] = 32'hxxxx_xxxx;
     end
@@ -217,6 +237,7 @@ module loches_irc_tb;
     $readmemh({folder, "/br0.mem"}, case_br0);
     $readmemh({folder, "/br1.mem"}, case_br1);
     $readmemh({folder, "/sym.mem"}, case_sym);
+    $readmemh({folder, "/error.mem"}, case_error);
     if (case_publications > 0) begin
       $readmemh({folder, "/weights.mem"}, case_weight);
     end
@@ -235,6 +256,10 @@ module loches_irc_tb;
     if ($isunknown(case_br0[case_samples - 1]) || $isunknown(case_br1[case_samples - 1])
         || $isunknown(case_sym[case_symbols - 1])) begin
       fail($sformatf("case %s has fewer lines than its meta.mem states", name));
+    end
+    if (count_words({folder, "/error.mem"}) != case_symbols) begin
+      fail($sformatf("case %s: error.mem holds %0d words for %0d symbols", name, count_words({folder, "/error.mem"}),
+                     case_symbols));
     end
     $display("case %s: %0d samples, %0d symbols, %0d publications, %0d rows, FLOOR_HIT %0d, %0d writes",
              name, case_samples, case_symbols, case_publications, case_rows, case_floor_hit, cmd_count);
@@ -419,6 +444,16 @@ module loches_irc_tb;
   int          filler_pos        [2];
   int          sample_edge       [2][MAX_SAMPLES];
 
+  // stalls of one branch
+  localparam int MAX_STALLS = 4;
+
+  int          stall_count;
+  int          stall_branch      [MAX_STALLS];
+  int          stall_sample      [MAX_STALLS];
+  int          stall_left        [MAX_STALLS];
+  int          stall_lead        [MAX_STALLS];
+  int          stall_full        [MAX_STALLS];
+
   function automatic int next_gap();
     case (gap_mode)
       0:       return 4;
@@ -445,6 +480,8 @@ module loches_irc_tb;
     int          allowed;
     int          position;
     logic        ready;
+    bit          held;
+    stall_count    = 0;
     stream_on      = 1'b0;
     stream_request = 1'b0;
     stream_chaos   = 1'b0;
@@ -519,9 +556,25 @@ module loches_irc_tb;
         allowed  = slot_history[stream_phase[branch]];
         position = stream_pos[branch];
         ready    = (branch == 0) ? br0_tready : br1_tready;
+
+        // A stalled branch holds tvalid low before its stall sample, which
+        // it has not yet offered, while the slots run on.
+        held = 1'b0;
+        for (int index = 0; index < stall_count; index++) begin
+          if (stream_on && !stream_loop && stall_branch[index] == branch && stall_left[index] > 0
+              && position == stream_pre[branch] + stall_sample[index]) begin
+            held = 1'b1;
+            stall_left[index]--;
+            stall_lead[index] = stream_sent[1 - branch] - stream_sent[branch];
+            if (((branch == 0) ? br1_tready : br0_tready) !== 1'b1) begin
+              stall_full[index]++;
+            end
+          end
+        end
+
         if (stream_chaos) begin
           drive_branch(branch, 1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)), 24'($urandom));
-        end else if (stream_on && position < stream_pre[branch] + stream_samples && position < allowed) begin
+        end else if (!held && stream_on && position < stream_pre[branch] + stream_samples && position < allowed) begin
           if (position < stream_pre[branch]) begin
             if (filler_pos[branch] != position) begin
               filler_data[branch] = 24'($urandom);
@@ -587,6 +640,8 @@ module loches_irc_tb;
   int          ready_low_left;
   int          ready_period_left;
   int          take_edge         [4];
+  int          offer_edge        [MAX_SYMBOLS];
+  int          taken_edge        [MAX_SYMBOLS];
   int          latency_checked;
   int          latency_gaps      [2];
 
@@ -673,7 +728,8 @@ module loches_irc_tb;
           if (sym_count == 0) begin
             sym_first_edge = edge_count;
           end
-          sym_last_edge = edge_count;
+          sym_last_edge         = edge_count;
+          taken_edge[sym_count] = edge_count;
         end
         sym_count++;
       end
@@ -695,6 +751,10 @@ module loches_irc_tb;
         sym_expected = request_sym_expected;
         sym_count    = 0;
         sym_request  = 1'b0;
+        for (int index = 0; index < sym_expected; index++) begin
+          offer_edge[index] = -1;
+          taken_edge[index] = -1;
+        end
       end
 
       // a symbol offered must stay until it is taken
@@ -707,6 +767,7 @@ module loches_irc_tb;
 
       // issue latency of a newly offered symbol
       if (armed && sym_tvalid === 1'b1 && !held && sym_mode == SYM_COMPARE && sym_count < sym_expected) begin
+        offer_edge[sym_count] = edge_count;
         check_latency(sym_count);
       end
 
@@ -750,6 +811,7 @@ module loches_irc_tb;
   logic [31:0] r_held_data;
   int   responses_b;
   int   responses_r;
+  int   version_reads;
 
   always @(posedge reg_clk) begin
     bit aw_taken;
@@ -813,6 +875,7 @@ module loches_irc_tb;
           fail("second read address taken during one read");
         end
         read_pending = 1'b1;
+        version_reads += (cfg_araddr == ADDR_VERSION);
       end
       b_held      = obs_bvalid && !cfg_bready;
       r_held      = obs_rvalid && !cfg_rready;
@@ -1082,11 +1145,62 @@ module loches_irc_tb;
     master_idle();
   endtask
 
+  // Three reads with cfg_arvalid held high from the first address to the
+  // last and cfg_rready high, so each address is offered in the cycle after
+  // the handshake before it
+  task automatic axi_read_chain(input logic [7:0] address [3], output logic [31:0] data [3],
+                                output int accept_edge [3]);
+    bit          address_fire;
+    bit          response_fire;
+    logic [1:0]  response;
+    logic [31:0] data_seen;
+    int          issued;
+    int          returned;
+    int          waited;
+    issued   = 0;
+    returned = 0;
+    waited   = 0;
+    reg_align();
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = address[0];
+    cfg_rready  = 1'b1;
+    while (returned < 3) begin
+      address_fire  = cfg_arvalid && (cfg_arready === 1'b1);
+      response_fire = (cfg_rvalid === 1'b1);
+      response      = cfg_rresp;
+      data_seen     = cfg_rdata;
+      reg_tick();
+      if (address_fire) begin
+        accept_edge[issued] = edge_count - 1;
+        issued++;
+        if (issued < 3) begin
+          cfg_araddr = address[issued];
+        end else begin
+          cfg_arvalid = 1'b0;
+          cfg_araddr  = 8'($urandom);
+        end
+      end
+      if (response_fire) begin
+        if (response !== 2'b00) begin
+          fail($sformatf("read of %h answered %b", address[returned], response));
+        end
+        data[returned] = data_seen;
+        returned++;
+      end
+      waited++;
+      if (waited > 60) begin
+        fail($sformatf("reads of %h, %h and %h did not finish", address[0], address[1], address[2]));
+      end
+    end
+    drive_response_ready();
+  endtask
+
   // ==========================================================================
   // Registers
   // ==========================================================================
 
   logic [31:0] shadow [64];
+  logic [31:0] version_expected;
 
   task automatic shadow_reset();
     for (int index = 0; index < 64; index++) begin
@@ -1123,6 +1237,9 @@ module loches_irc_tb;
   function automatic logic [31:0] expected_register(logic [7:0] address);
     if (is_rw(address)) begin
       return shadow[address[7:2]];
+    end
+    if (address == ADDR_VERSION) begin
+      return version_expected;
     end
     return reset_value(address);
   endfunction
@@ -1207,6 +1324,236 @@ module loches_irc_tb;
   endtask
 
   // ==========================================================================
+  // Error power
+  // ==========================================================================
+
+  // Line n of error.mem is the value from symbol n's update edge on. A read
+  // whose data register loads at edge L returns the value after the last
+  // symbol whose update edge is before L, or where that edge is L itself,
+  // the value before or after it.
+  localparam int AIM_NONE = -1;
+  localparam int AIM_IDLE = -2;
+
+  bit          poll_error;
+  bit          error_turn;
+  int          error_aim_count;
+  int          error_known;
+  int          error_possible;
+  int          error_next;
+  int          error_reads;
+  int          error_exact;
+  int          error_held;
+  int          error_waited;
+  int          error_aimed;
+  int          error_near        [5];
+  int          error_either      [2];
+  int          error_cleared;
+  int          error_saturated;
+  bit          error_seen        [MAX_SYMBOLS];
+
+  function automatic logic [31:0] error_after(int symbol);
+    return (symbol < 0) ? 32'd0 : case_error[symbol];
+  endfunction
+
+  function automatic int next_change(int symbol);
+    int next;
+    next = symbol + 1;
+    while (next < sym_expected && error_after(next) === error_after(next - 1)) begin
+      next++;
+    end
+    return next;
+  endfunction
+
+  // The symbol whose update set the value in force after the given one
+  function automatic int error_source(int symbol);
+    int source;
+    source = symbol;
+    while (source >= 0 && error_after(source) === error_after(source - 1)) begin
+      source--;
+    end
+    return source;
+  endfunction
+
+  function automatic bit last_sample_taken(int symbol);
+    return sample_edge[0][2 * symbol + 1] >= 0 && sample_edge[1][2 * symbol + 1] >= 0;
+  endfunction
+
+  function automatic int update_earliest(int symbol);
+    return later_edge(2 * symbol + 1) + ERROR_LATENCY;
+  endfunction
+
+  function automatic int symbol_wait(int symbol);
+    return offer_edge[symbol] - later_edge(2 * symbol + 1) - SYM_LATENCY;
+  endfunction
+
+  // Offered late while the fourth symbol before it still held the FIFO
+  function automatic bit fifo_wait(int symbol);
+    return symbol >= 4 && symbol_wait(symbol) > 0 && taken_edge[symbol - 4] > later_edge(2 * symbol + 1) + 2;
+  endfunction
+
+  // After symbols_expect, so that sym_expected holds the pass's count
+  task automatic error_pass_begin();
+    poll_error      = 1'b1;
+    error_turn      = 1'b0;
+    error_known     = -1;
+    error_possible  = -1;
+    error_reads     = 0;
+    error_exact     = 0;
+    error_held      = 0;
+    error_waited    = 0;
+    error_saturated = 0;
+    for (int index = 0; index < sym_expected; index++) begin
+      error_seen[index] = 1'b0;
+    end
+    error_next = next_change(-1);
+  endtask
+
+  // What a failing read was checked against
+  function automatic string error_expected(int first, int last);
+    int    source;
+    int    next;
+    string text;
+    source = error_source(first);
+    text   = (source < 0) ? $sformatf("expected %h, the value before the first sum", error_after(first))
+                          : $sformatf("expected %h, taken at symbol %0d", error_after(first), source);
+    if (error_after(last) !== error_after(first)) begin
+      text = {text, $sformatf(", or %h after symbol %0d", error_after(last), last)};
+    end
+    next = next_change(last);
+    if (next < sym_expected && last_sample_taken(next)) begin
+      text = {text, $sformatf("; symbol %0d gives %h, last sample at edge %0d, offered at edge %0d", next,
+                              error_after(next), later_edge(2 * next + 1), offer_edge[next])};
+    end
+    return text;
+  endfunction
+
+  // aim is the symbol whose update the read was aimed at, or AIM_NONE
+  task automatic error_check(input logic [31:0] value, input int load_edge, input int aim, input string what);
+    int first;
+    int last;
+    bit matched;
+    bit exact;
+    while (error_known + 1 < sym_expected && offer_edge[error_known + 1] >= 0
+           && offer_edge[error_known + 1] + ERROR_AFTER_OFFER < load_edge) begin
+      error_known++;
+    end
+    while (error_possible + 1 < sym_expected && last_sample_taken(error_possible + 1)
+           && update_earliest(error_possible + 1) <= load_edge) begin
+      error_possible++;
+    end
+    first   = (error_known < error_possible) ? error_known : error_possible;
+    last    = (error_known < error_possible) ? error_possible : error_known;
+    matched = 1'b0;
+    exact   = 1'b1;
+    for (int symbol = first; symbol <= last; symbol++) begin
+      if (value === error_after(symbol)) begin
+        matched = 1'b1;
+        if (symbol >= 0) begin
+          error_seen[symbol] = 1'b1;
+        end
+      end
+      if (error_after(symbol) !== error_after(first)) begin
+        exact = 1'b0;
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("case %s, %s: ERROR_POWER %h with the data register loaded at edge %0d, %s", case_name, what,
+                     value, load_edge, error_expected(first, last)));
+    end
+    error_reads     += 1;
+    error_exact     += exact;
+    error_saturated += (value === ERROR_FULL);
+
+    // offset of an aimed read from an update edge known exactly
+    if (aim >= 0 && offer_edge[aim] >= 0 && symbol_wait(aim) == 0) begin
+      error_aimed++;
+      if (load_edge >= update_earliest(aim) - 2 && load_edge <= update_earliest(aim) + 2) begin
+        error_near[load_edge - update_earliest(aim) + 2]++;
+      end
+      if (load_edge == update_earliest(aim)) begin
+        error_either[value === error_after(aim)]++;
+      end
+    end
+  endtask
+
+  task automatic error_read(input string what);
+    logic [31:0] value;
+    reg_read(ADDR_ERROR_POWER, value);
+    error_check(value, read_accept_edge + 2, AIM_NONE, what);
+  endtask
+
+  // Waits so that the next read's data register loads within two edges of
+  // the update edge of the next symbol that changes ERROR_POWER, the offset
+  // turning from one such symbol to the next. Gives that symbol, AIM_IDLE
+  // when it waited one cycle for the symbol's last samples, or AIM_NONE.
+  task automatic error_aim(output int aim);
+    int symbol;
+    int update;
+    int load;
+    aim = AIM_NONE;
+    if (error_next >= sym_expected) begin
+      return;
+    end
+    symbol = error_next;
+    if (!last_sample_taken(symbol)) begin
+      // free for the read once the symbol's first samples are in
+      if (stream_sent[0] > 2 * symbol && stream_sent[1] > 2 * symbol) begin
+        reg_tick();
+        aim = AIM_IDLE;
+      end
+      return;
+    end
+    error_next = next_change(symbol);
+    update     = update_earliest(symbol);
+    load       = (update % 2 == 0) ? update + 2 * (error_aim_count % 3) - 2 : update + 2 * (error_aim_count % 2) - 1;
+    if (load < edge_count + 3) begin
+      load = edge_count + 3 + (edge_count + 3) % 2;
+    end
+    if (load > update + 2) begin
+      return;
+    end
+    error_aim_count++;
+    ticks(load - 3 - edge_count);
+    aim = symbol;
+  endtask
+
+  // Every value held for ERROR_HELD symbols or more, and the last one, must
+  // have been read. Sums over periods in which symbols waited for room in the
+  // output FIFO are counted.
+  task automatic error_pass_finish();
+    int  start;
+    int  next;
+    bit  seen;
+    bit  waited;
+    start = 0;
+    while (start < sym_expected) begin
+      next = next_change(start);
+      if (next - start >= ERROR_HELD || next >= sym_expected) begin
+        seen = 1'b0;
+        for (int symbol = start; symbol < next; symbol++) begin
+          seen |= error_seen[symbol];
+        end
+        if (!seen) begin
+          fail($sformatf("case %s: no read returned ERROR_POWER %h, held from symbol %0d to %0d", case_name,
+                         error_after(start), start, next - 1));
+        end
+        error_held++;
+      end
+      waited = 1'b0;
+      for (int symbol = start - PILOT_PERIOD + 1; symbol <= start; symbol++) begin
+        waited |= fifo_wait(symbol);
+      end
+      if (waited && error_after(start) != 0) begin
+        error_waited++;
+      end
+      start = next;
+    end
+    poll_error = 1'b0;
+    $display("case %s: ERROR_POWER %0d reads, %0d of one value, %0d held values read, %0d saturated reads, %0d sums of periods in which symbols waited for the output FIFO",
+             case_name, error_reads, error_exact, error_held, error_saturated, error_waited);
+  endtask
+
+  // ==========================================================================
   // Case passes
   // ==========================================================================
 
@@ -1240,6 +1587,7 @@ module loches_irc_tb;
     solves_seen  = 0;
     poll_weights = 1'b1;
     symbols_expect(SYM_COMPARE, (symbols >= case_symbols) ? case_symbols : symbols);
+    error_pass_begin();
   endtask
 
   task automatic pass_begin(input int symbols, input int pre0, input int pre1, input int stray0, input int stray1);
@@ -1269,9 +1617,7 @@ module loches_irc_tb;
     end
   endtask
 
-  task automatic poll_solves();
-    logic [31:0] solves;
-    reg_read(ADDR_SOLVES, solves);
+  task automatic solves_step(input logic [31:0] solves);
     if (solves != solves_seen) begin
       if (solves != solves_seen + 1) begin
         fail($sformatf("case %s: SOLVES went from %0d to %0d between two reads", case_name, solves_seen, solves));
@@ -1281,19 +1627,50 @@ module loches_irc_tb;
     end
   endtask
 
+  task automatic poll_solves();
+    logic [31:0] solves;
+    reg_read(ADDR_SOLVES, solves);
+    solves_step(solves);
+  endtask
+
   function automatic bit cmd_due();
     return cmd_next < cmd_count && 2 * cmd_symbol(cmd_next) < pass_samples
            && stream_sent[0] >= 2 * cmd_symbol(cmd_next) + 1;
   endfunction
 
+  // ERROR_POWER and SOLVES are read in turn, and ERROR_POWER also at the
+  // times error_aim picks. Verilator inlines every task into each caller, so
+  // this one keeps to a single read to hold the bench's build time down.
   task automatic service_step();
+    logic [7:0]  address;
+    logic [31:0] value;
+    int          aim;
     if (cmd_due()) begin
       reg_write(case_cmd[cmd_next][39:32], case_cmd[cmd_next][31:0]);
       cmd_next++;
+      return;
+    end
+    aim = AIM_NONE;
+    if (poll_error) begin
+      error_aim(aim);
+    end
+    if (aim == AIM_IDLE) begin
+      return;
+    end
+    error_turn = !error_turn;
+    if (poll_error && (aim >= 0 || error_turn)) begin
+      address = ADDR_ERROR_POWER;
     end else if (poll_weights) begin
-      poll_solves();
+      address = ADDR_SOLVES;
     end else begin
       reg_tick();
+      return;
+    end
+    reg_read(address, value);
+    if (address == ADDR_ERROR_POWER) begin
+      error_check(value, read_accept_edge + 2, aim, (aim >= 0) ? "read aimed at an update" : "during the pass");
+    end else begin
+      solves_step(value);
     end
   endtask
 
@@ -1308,14 +1685,6 @@ module loches_irc_tb;
     end
   endtask
 
-  task automatic serve_cycles(input int cycles);
-    int start;
-    start = edge_count;
-    while (edge_count - start < cycles) begin
-      service_step();
-    end
-  endtask
-
   // Waits for every expected symbol, then checks the counters. A pass cut
   // short has full at 0, because the case files give only the final counts.
   task automatic pass_finish(input bit full);
@@ -1325,17 +1694,19 @@ module loches_irc_tb;
     bit          floor_hit;
     progress_edge  = edge_count;
     progress_count = sym_count;
-    while (sym_count < sym_expected) begin
+
+    // every symbol, then 400 cycles more, with one call of service_step
+    while (sym_count < sym_expected || edge_count - progress_edge < 400) begin
       service_step();
       if (sym_count != progress_count || stream_sent[0] == 0) begin
         progress_count = sym_count;
         progress_edge  = edge_count;
-      end else if (edge_count - progress_edge > 3000) begin
+      end else if (sym_count < sym_expected && edge_count - progress_edge > 3000) begin
         fail($sformatf("case %s: output stopped after %0d of %0d symbols (stream at %0d and %0d samples)",
                        case_name, sym_count, sym_expected, stream_sent[0], stream_sent[1]));
       end
     end
-    serve_cycles(400);
+
     if (!stream_done()) begin
       fail($sformatf("case %s: the stream did not finish", case_name));
     end
@@ -1345,6 +1716,7 @@ module loches_irc_tb;
     end
     reg_check(ADDR_ROWS_DROPPED, 32'd0, {"case ", case_name, " ROWS_DROPPED"});
     reg_check(ADDR_SYMBOLS, 32'(sym_expected), {"case ", case_name, " SYMBOLS"});
+    error_pass_finish();
     if (full) begin
       if (solves_seen != case_publications) begin
         fail($sformatf("case %s: %0d publications, expected %0d", case_name, solves_seen, case_publications));
@@ -1369,6 +1741,7 @@ module loches_irc_tb;
   // Loops the loaded case without checks, to keep traffic flowing
   task automatic traffic_on();
     poll_weights = 1'b0;
+    poll_error   = 1'b0;
     cmd_next     = cmd_count;
     symbols_expect(SYM_DRAIN, 0);
     stream_begin(0, 0, -1, -1, case_samples, 1'b1);
@@ -1404,6 +1777,121 @@ module loches_irc_tb;
   endtask
 
   // ==========================================================================
+  // VERSION
+  // ==========================================================================
+
+  // Called as the register reset ends, so that the read is offered in the
+  // first cycle in which the register file is ready
+  task automatic version_first_cycle(input string what);
+    logic [31:0] value;
+    reg_read(ADDR_VERSION, value);
+    if (read_accept_edge > reg_release_edge + 4) begin
+      fail($sformatf("%s: read of %h offered in the first cycle taken at edge %0d, release seen at %0d", what,
+                     ADDR_VERSION, read_accept_edge, reg_release_edge));
+    end
+    if (value !== version_expected) begin
+      fail($sformatf("%s: register %h expected %h, got %h in the first cycle after the register reset", what,
+                     ADDR_VERSION, version_expected, value));
+    end
+  endtask
+
+  // The internal core reset rises just after edge core_assert_edge + 1, so
+  // a read taken later and answered before rst_n rises is inside it
+  task automatic version_core_reset(input string what);
+    logic [31:0] value;
+    fork
+      core_reset_pulse();
+      begin
+        ticks(4);
+        reg_read(ADDR_VERSION, value);
+        if (read_accept_edge <= core_assert_edge + 1 || rst_n !== 1'b0) begin
+          fail($sformatf("%s: read of %h taken at edge %0d is not inside the core reset seen at %0d", what,
+                         ADDR_VERSION, read_accept_edge, core_assert_edge));
+        end
+        if (value !== version_expected) begin
+          fail($sformatf("%s: register %h expected %h, got %h during the core reset", what, ADDR_VERSION,
+                         version_expected, value));
+        end
+      end
+    join
+    reg_check(ADDR_VERSION, version_expected, {what, ", as the core reset ends"});
+  endtask
+
+  task automatic alias_check(input logic [7:0] address, input logic [31:0] expected, input string what);
+    if ((expected & VERSION_BITS) != 32'd0) begin
+      fail($sformatf("%s: register %h expected %h, a value with bits of VERSION set that cannot show an alias",
+                     what, address, expected));
+    end
+    reg_check(address, expected, what);
+  endtask
+
+  // Reads in consecutive handshakes take 3 reg_clk cycles each
+  task automatic chain_check(input logic [7:0] address [3], input logic [31:0] expected [3],
+                             input logic [31:0] value [3], input int accept_edge [3], input string what);
+    for (int index = 0; index < 3; index++) begin
+      if (value[index] !== expected[index]) begin
+        fail($sformatf("%s: register %h expected %h, got %h, in reads of %h, %h and %h in consecutive handshakes",
+                       what, address[index], expected[index], value[index], address[0], address[1], address[2]));
+      end
+    end
+    for (int index = 1; index < 3; index++) begin
+      if (accept_edge[index] != accept_edge[index - 1] + 6) begin
+        fail($sformatf("%s: read of %h taken %0d cycles after the read of %h, expected 6", what, address[index],
+                       accept_edge[index] - accept_edge[index - 1], address[index - 1]));
+      end
+    end
+  endtask
+
+  // First sum from the given symbol on that is held for a whole pilot period
+  // and has no bit of VERSION set
+  function automatic int clean_error_source(int from);
+    for (int symbol = next_change(from - 1); symbol < sym_expected; symbol = next_change(symbol)) begin
+      if (error_after(symbol) != 32'd0 && (error_after(symbol) & VERSION_BITS) == 32'd0
+          && next_change(symbol) - symbol >= PILOT_PERIOD) begin
+        return symbol;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The sum set at the given symbol is the only value possible at the load
+  // edge, as error_check reckons it
+  function automatic bit error_exact_at(int source, int load_edge);
+    int next;
+    next = next_change(source);
+    return offer_edge[source] >= 0 && offer_edge[source] + ERROR_AFTER_OFFER < load_edge
+           && (next >= sym_expected || !last_sample_taken(next) || update_earliest(next) > load_edge);
+  endfunction
+
+  // ERROR_POWER, VERSION and PILOT0 in consecutive handshakes during the
+  // pass, while ERROR_POWER holds a sum without VERSION's bits
+  task automatic version_beside_error(input int from);
+    logic [7:0]  address     [3];
+    logic [31:0] expected    [3];
+    logic [31:0] value       [3];
+    int          accept_edge [3];
+    int          source;
+    source = clean_error_source(from);
+    if (source < 0 || source + PILOT_PERIOD >= sym_expected) begin
+      fail($sformatf("case %s: no ERROR_POWER sum from symbol %0d on is free of VERSION's bits", case_name, from));
+    end
+    serve_until_symbol(source + PILOT_PERIOD / 2);
+    address     = '{ADDR_ERROR_POWER, ADDR_VERSION, ADDR_PILOT0};
+    expected[0] = error_after(source);
+    expected[1] = version_expected;
+    expected[2] = expected_register(ADDR_PILOT0);
+    axi_read_chain(address, value, accept_edge);
+    if (!error_exact_at(source, accept_edge[0] + 2)) begin
+      fail($sformatf("case %s: ERROR_POWER not known exactly at edge %0d for the read beside VERSION", case_name,
+                     accept_edge[0] + 2));
+    end
+    chain_check(address, expected, value, accept_edge, {"case ", case_name, " during the pass"});
+    error_check(value[0], accept_edge[0] + 2, AIM_NONE, "read beside VERSION");
+    $display("case %s: ERROR_POWER %h, held from symbol %0d, read beside VERSION at edge %0d", case_name, value[0],
+             source, accept_edge[0]);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1419,12 +1907,14 @@ module loches_irc_tb;
     reg_check_static("reset values");
     reg_check(ADDR_STATUS, 32'd0, "STATUS after reset");
     reg_check(ADDR_ROWS_ABSORBED, 32'd0, "ROWS_ABSORBED after reset");
+    reg_check(ADDR_ERROR_POWER, 32'd0, "ERROR_POWER after reset");
     program_case();
     pass_begin(case_symbols, 0, 0, -1, -1);
     quarter = case_symbols / 4;
     serve_until_symbol(quarter);
     reg_read(ADDR_ROWS_ABSORBED, first_rows);
     first_edge = read_accept_edge;
+    version_beside_error(quarter);
     serve_until_symbol(3 * quarter);
     reg_read(ADDR_ROWS_ABSORBED, last_rows);
     last_edge = read_accept_edge;
@@ -1439,11 +1929,47 @@ module loches_irc_tb;
     if (symbol_cycles > 8.01) begin
       fail($sformatf("mean symbol interval %0.3f cycles, expected 8.0", symbol_cycles));
     end
+
+    // The pass's last SYMBOLS read, exact, shows a VERSION alias only
+    // without VERSION's bits
+    if ((32'(sym_expected) & VERSION_BITS) != 32'd0) begin
+      fail($sformatf("SYMBOLS %h at the end of the pass has bits of VERSION set and cannot show an alias",
+                     sym_expected));
+    end
   endtask
 
   task automatic run_case();
+    bit saturates;
     power_on();
     run_full_pass();
+    saturates = 1'b0;
+    for (int symbol = 0; symbol < case_symbols; symbol++) begin
+      saturates |= (case_error[symbol] === ERROR_FULL);
+    end
+    if (saturates && error_saturated == 0) begin
+      fail($sformatf("case %s: no read returned the saturated ERROR_POWER", case_name));
+    end
+  endtask
+
+  // Restarts and mode changes in mid-period, twice from power-on, the second
+  // time with every sample one cycle later, so that the update edges fall on
+  // both parities of reg_clk. Reads aimed at an update must have met it at the
+  // edge before, the edge itself and the edge after.
+  task automatic run_midperiod();
+    for (int delay = 0; delay < 2; delay++) begin
+      stream_phase[0] = delay;
+      stream_phase[1] = delay;
+      power_on();
+      run_full_pass();
+    end
+    stream_phase[0] = 0;
+    stream_phase[1] = 0;
+    $display("ERROR_POWER reads aimed at an update: %0d, data loaded at update edge -2 to +2: %0d %0d %0d %0d %0d, old and new value at the edge itself: %0d %0d",
+             error_aimed, error_near[0], error_near[1], error_near[2], error_near[3], error_near[4],
+             error_either[0], error_either[1]);
+    if (error_near[1] == 0 || error_near[2] == 0 || error_near[3] == 0) begin
+      fail("aimed reads did not load their data one edge before, at and one edge after an update edge");
+    end
   endtask
 
   // FLOOR_HIT is set by a solve, holds, and clears on command
@@ -1472,9 +1998,11 @@ module loches_irc_tb;
   task automatic core_reset_pass(input int parity, input int symbols, input int pre0, input int pre1,
                                  input int stray0, input int stray1);
     logic [31:0] value;
+    logic [31:0] error_before;
     traffic_on();
     program_case();
     ticks(200);
+    reg_read(ADDR_ERROR_POWER, error_before);
     parity_align(parity);
     fork
       core_reset_pulse();
@@ -1486,11 +2014,15 @@ module loches_irc_tb;
         if (value !== 32'd0) begin
           fail($sformatf("ROWS_ABSORBED reads %0d while the core is in reset", value));
         end
+        error_read("core reset");
       end
     join
     reg_read(ADDR_ROWS_ABSORBED, value);
     if (value !== 32'd0) begin
       fail($sformatf("ROWS_ABSORBED reads %0d in the first cycle after the core reset", value));
+    end
+    if (error_before != 0) begin
+      error_cleared++;
     end
     if (core_release_edge % 2 != parity) begin
       fail($sformatf("core reset released at edge %0d, not on parity %0d", core_release_edge, parity));
@@ -1555,6 +2087,12 @@ module loches_irc_tb;
       check_floor_hit($sformatf("core reset released on parity %0d", parity));
     end
 
+    // VERSION through a core reset alone in mid-traffic
+    traffic_on();
+    ticks(200);
+    version_core_reset("core reset alone in mid-traffic");
+    traffic_off();
+
     // both resets together, fillers and a register access in the first cycle
     traffic_on();
     ticks(300);
@@ -1608,9 +2146,41 @@ module loches_irc_tb;
     symbols_expect(SYM_DRAIN, 0);
   endtask
 
+  // In test mode a reset port high leaves its domain running, and a low port
+  // resets it without the synchronizer's two edges.
+  task automatic check_test_mode();
+    scan_mode = 1'b1;
+    ticks(4);
+    if (br0_tready !== 1'b1 || br1_tready !== 1'b1) begin
+      fail($sformatf("core held in reset in test mode with rst_n high: br0_tready %b br1_tready %b",
+                     br0_tready, br1_tready));
+    end
+    reg_check(ADDR_ID, ID_VALUE, "ID in test mode");
+    reg_tick();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    tick();
+    if ({br0_tready, br1_tready, cfg_awready, cfg_wready, cfg_arready} !== 5'b0) begin
+      fail($sformatf("readies one edge after the reset ports fell in test mode: %b %b %b %b %b", br0_tready,
+                     br1_tready, cfg_awready, cfg_wready, cfg_arready));
+    end
+    ticks(15);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    shadow_reset();
+    ticks(8);
+    if ({br0_tready, br1_tready, cfg_awready, cfg_wready, cfg_arready} !== 5'b11111) begin
+      fail($sformatf("readies after both resets in test mode: %b %b %b %b %b", br0_tready, br1_tready,
+                     cfg_awready, cfg_wready, cfg_arready));
+    end
+    scan_mode = 1'b0;
+    ticks(4);
+  endtask
+
   task automatic run_random();
     logic [31:0] value;
     logic [31:0] previous;
+    logic [31:0] error_before;
     bit          ok;
     bit          tracking;
     int          accepted_edge;
@@ -1626,11 +2196,13 @@ module loches_irc_tb;
         armed = 1'b1;
       end
     join
+    version_first_cycle("after a random start");
     ticks(2);
     reg_check_static("reset values after a random start");
     reg_check(ADDR_STATUS, 32'd0, "STATUS after a random start");
     reg_check(ADDR_ROWS_ABSORBED, 32'd0, "ROWS_ABSORBED after a random start");
     reg_check(ADDR_SOLVES, 32'd0, "SOLVES after a random start");
+    reg_check(ADDR_ERROR_POWER, 32'd0, "ERROR_POWER after a random start");
     program_case();
     pass_begin(160, 0, 0, -1, -1);
     pass_finish(1'b0);
@@ -1702,10 +2274,11 @@ module loches_irc_tb;
       end
     end
 
-    // register reset in each cycle of a read of a core counter
+    // register reset in each cycle of a read of a core counter, ERROR_POWER kept
     for (int offset = 0; offset < 8; offset++) begin
       ticks(300);
       reg_write(ADDR_FLOOR, 32'h0000_0021);
+      reg_read(ADDR_ERROR_POWER, error_before);
       reg_read(ADDR_ROWS_ABSORBED, previous);
       fork
         begin
@@ -1726,6 +2299,46 @@ module loches_irc_tb;
       if (value < previous) begin
         fail($sformatf("ROWS_ABSORBED fell from %0d to %0d across a register reset alone", previous, value));
       end
+      reg_read(ADDR_ERROR_POWER, value);
+      if (value == 0 && error_before != 0) begin
+        fail($sformatf("ERROR_POWER went from %h to 0 across a register reset alone", error_before));
+      end
+    end
+
+    // core reset in each cycle of a read of ERROR_POWER, a period after the last
+    for (int offset = 0; offset < 8; offset++) begin
+      ticks(700);
+      reg_read(ADDR_ERROR_POWER, previous);
+      if (previous == 0) begin
+        fail("ERROR_POWER still 0 a full period after the last core reset");
+      end
+      fork
+        begin
+          axi_read(ADDR_ERROR_POWER, value, ok);
+        end
+        begin
+          reg_align();
+          ticks(offset);
+          core_reset_pulse();
+        end
+        begin
+          reg_align();
+          ticks(offset + 4);
+          stream_begin(0, 0, -1, -1, case_samples, 1'b1);
+        end
+      join
+      if (!ok) begin
+        fail("ERROR_POWER read cut short by the core reset");
+      end
+      if (core_assert_edge <= read_accept_edge && value !== 32'd0) begin
+        fail($sformatf("offset %0d: ERROR_POWER read %h, taken at edge %0d, core reset rose after %0d",
+                       offset, value, read_accept_edge, core_assert_edge + 1));
+      end
+      if (core_assert_edge > read_accept_edge && value == 32'd0) begin
+        fail($sformatf("offset %0d: ERROR_POWER read 0 before the core reset, taken at edge %0d before %0d, last %h",
+                       offset, read_accept_edge, core_assert_edge + 1, previous));
+      end
+      reg_check(ADDR_ERROR_POWER, 32'd0, "ERROR_POWER right after the core reset");
     end
 
     // register reset in each cycle of a command write
@@ -1762,6 +2375,77 @@ module loches_irc_tb;
       end
     end
     traffic_off();
+
+    // test mode
+    check_test_mode();
+  endtask
+
+  task automatic stall_add(input int branch, input int sample, input int cycles);
+    stall_branch[stall_count] = branch;
+    stall_sample[stall_count] = sample;
+    stall_left[stall_count]   = cycles;
+    stall_lead[stall_count]   = 0;
+    stall_full[stall_count]   = 0;
+    stall_count++;
+  endtask
+
+  // One branch stops at a frame marker while aligned, so the other branch's
+  // marker waits at its FIFO head with up to 15 samples behind it. Alignment
+  // must hold and the symbols come out as without the stall, only later.
+  task automatic stall_pass();
+    int markers [MAX_STALLS];
+    int found;
+    int symbols;
+    bit aligned;
+    found = 0;
+    for (int sample = 1; sample < case_samples && found < MAX_STALLS; sample++) begin
+      if (case_br0[sample][24]) begin
+        markers[found] = sample;
+        found++;
+      end
+    end
+    if (found < MAX_STALLS) begin
+      fail($sformatf("case %s: %0d frame markers after the first, %0d needed for the stalls", case_name, found,
+                     MAX_STALLS));
+    end
+
+    // branch, marker, cycles
+    stall_add(0, markers[0], 44);
+    stall_add(1, markers[1], 52);
+    stall_add(0, markers[2], 60);
+    stall_add(0, markers[3], 160);
+    symbols = markers[3] / 2 + 64;
+
+    traffic_on();
+    program_case();
+    ticks(200);
+    core_reset_pulse();
+    ticks(2);
+    pass_expect(symbols);
+    stream_begin(0, 0, -1, -1, pass_samples, 1'b0);
+    for (int index = 0; index < stall_count; index++) begin
+      serve_until_symbol(stall_sample[index] / 2 + 16);
+      status_bit(STATUS_ALIGNED, aligned);
+      if (!aligned) begin
+        fail($sformatf("alignment lost after branch %0d stalled at its marker at sample %0d",
+                       stall_branch[index], stall_sample[index]));
+      end
+    end
+    pass_finish(1'b0);
+
+    // stimulus reached
+    for (int index = 0; index < stall_count; index++) begin
+      $display("stall of branch %0d at sample %0d: other branch %0d samples ahead, its tready low for %0d cycles",
+               stall_branch[index], stall_sample[index], stall_lead[index], stall_full[index]);
+      if (stall_left[index] != 0 || stall_lead[index] < 9) begin
+        fail($sformatf("stall of branch %0d at sample %0d left the other branch %0d samples ahead, 9 or more needed",
+                       stall_branch[index], stall_sample[index], stall_lead[index]));
+      end
+    end
+    if (stall_full[0] != 0 || stall_full[1] != 0 || stall_full[2] != 0 || stall_full[3] == 0) begin
+      fail("the long stall alone must fill the other branch's FIFO");
+    end
+    stall_count = 0;
   endtask
 
   task automatic run_skew();
@@ -1804,9 +2488,14 @@ module loches_irc_tb;
       reg_check(ADDR_SYMBOLS, 32'd0, "SYMBOLS at 9 samples of skew");
     end
 
+    stall_pass();
+
     // after a reset, a late marker of the old frame must not pair with the new frame
     core_reset_pass(0, 200, 1274, 1280, -1, 0);
     core_reset_pass(1, 200, 1280, 1274, 0, -1);
+    if (error_cleared == 0) begin
+      fail("no core reset of the run met a nonzero ERROR_POWER");
+    end
   endtask
 
   task automatic run_backpressure();
@@ -1818,6 +2507,9 @@ module loches_irc_tb;
     program_case();
     pass_begin(1600, 0, 0, -1, -1);
     pass_finish(case_symbols <= 1600);
+    if (error_waited == 0) begin
+      fail("no ERROR_POWER sum was read for a period in which symbols waited for the output FIFO");
+    end
     ready_mode = 0;
     gap_mode   = 0;
     core_reset_pass(1, 800, 0, 3, -1, -1);
@@ -1842,6 +2534,13 @@ module loches_irc_tb;
     int          read_edge;
     int          write_edge;
     bit          flag;
+    bit          write_ok;
+    bit          read_ok;
+    int          read_order [2];
+    logic [7:0]  chain          [3];
+    logic [31:0] chain_expected [3];
+    logic [31:0] chain_value    [3];
+    int          chain_edge     [3];
     power_on();
     reg_check_static("reset values");
 
@@ -1863,6 +2562,7 @@ module loches_irc_tb;
       reg_write_full(ADDR_DELTA, $urandom, 4'(strobe), ORDER_TOGETHER, 0);
       reg_write_full(ADDR_CONTROL, $urandom, 4'(strobe), ORDER_TOGETHER, 0);
       reg_write_full(ADDR_FLOOR, $urandom, 4'(strobe), ORDER_TOGETHER, 0);
+      reg_write_full(ADDR_VERSION, $urandom, 4'(strobe), ORDER_TOGETHER, 0);
       reg_check_static($sformatf("strobe %b", 4'(strobe)));
     end
 
@@ -1890,6 +2590,62 @@ module loches_irc_tb;
     reg_check(ADDR_STATUS, 32'd0, "STATUS after writes to read-only addresses");
     reg_check(ADDR_SOLVES, 32'd0, "SOLVES after writes to read-only addresses");
     reg_check(ADDR_WEIGHT0_I, 32'd0, "WEIGHT0_I after writes to read-only addresses");
+    reg_check(ADDR_ERROR_POWER, 32'd0, "ERROR_POWER after writes to read-only addresses");
+
+    // VERSION and every address that a partial decode of it would reach
+    for (int round = 0; round < 2; round++) begin
+      reg_write(ADDR_VERSION, (round == 0) ? 32'hFFFF_FFFF : ~version_expected);
+    end
+    for (int index = 0; index < 10; index++) begin
+      reg_write(VERSION_ALIASES[index], is_rw(VERSION_ALIASES[index]) ? ~VERSION_BITS : 32'hFFFF_FFFF);
+    end
+
+    // No traffic has run, so SYMBOLS and ERROR_POWER hold 0
+    for (int index = 0; index < 10; index++) begin
+      alias_check(VERSION_ALIASES[index], expected_register(VERSION_ALIASES[index]), "alias of VERSION");
+    end
+
+    // VERSION in consecutive read handshakes, both ways round
+    reg_write(ADDR_PILOT0, ~VERSION_BITS);
+    for (int round = 0; round < 2; round++) begin
+      chain[0]          = (round == 0) ? ADDR_ERROR_POWER : ADDR_PILOT0;
+      chain[1]          = ADDR_VERSION;
+      chain[2]          = (round == 0) ? ADDR_PILOT0 : ADDR_ERROR_POWER;
+      chain_expected[0] = expected_register(chain[0]);
+      chain_expected[1] = version_expected;
+      chain_expected[2] = expected_register(chain[2]);
+      axi_read_chain(chain, chain_value, chain_edge);
+      chain_check(chain, chain_expected, chain_value, chain_edge, "without traffic");
+    end
+
+    // VERSION read beside a write to it, the read up to 3 cycles later
+    read_order = '{0, 0};
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        axi_write(ADDR_VERSION, (delay % 2 == 0) ? ~version_expected : 32'hFFFF_FFFF, 4'hF, ORDER_TOGETHER, 0,
+                  write_ok);
+        begin
+          reg_align();
+          repeat (delay) begin
+            reg_tick();
+          end
+          axi_read(ADDR_VERSION, value, read_ok);
+        end
+      join
+      if (!write_ok || !read_ok) begin
+        fail($sformatf("write and read of %h, the read %0d cycles later, cut short", ADDR_VERSION, delay));
+      end
+      if (value !== version_expected) begin
+        fail($sformatf("read of %h beside a write to it: expected %h, got %h (read taken at %0d, write at %0d)",
+                       ADDR_VERSION, version_expected, value, read_accept_edge, write_complete_edge));
+      end
+      read_order[read_accept_edge > write_complete_edge]++;
+      reg_check(ADDR_VERSION, version_expected, "VERSION after a write beside a read");
+    end
+    if (read_order[0] == 0 || read_order[1] == 0) begin
+      fail($sformatf("reads of %h beside a write: %0d with or before its handshake, %0d after, both needed",
+                     ADDR_VERSION, read_order[0], read_order[1]));
+    end
 
     // read and write of one register in one cycle
     for (int round = 0; round < 6; round++) begin
@@ -1957,6 +2713,7 @@ module loches_irc_tb;
     wait_status(STATUS_WEIGHTS, 1'b1, 3000, "weights valid on traffic");
     reg_write(ADDR_COMMAND, COMMAND_TRACK);
     wait_status(STATUS_TRACKING, 1'b1, 600, "tracking after COMMAND");
+    reg_check(ADDR_VERSION, version_expected, "VERSION in tracking");
     reg_write(ADDR_COMMAND, COMMAND_ACQUIRE);
     wait_status(STATUS_TRACKING, 1'b0, 600, "acquisition after COMMAND");
     reg_write(ADDR_COMMAND, COMMAND_RESTART);
@@ -1964,6 +2721,10 @@ module loches_irc_tb;
     for (int index = 0; index < 8; index++) begin
       reg_check(8'(ADDR_WEIGHT0_I + 4 * index), 32'd0, "weights after restart");
     end
+
+    // register reset alone in mid-traffic
+    reg_reset_pulse();
+    version_first_cycle("register reset alone");
     traffic_off();
   endtask
 
@@ -2001,10 +2762,17 @@ module loches_irc_tb;
     r_held                = 1'b0;
     responses_b           = 0;
     responses_r           = 0;
+    version_reads         = 0;
     stream_loop           = 1'b0;
     stream_samples        = 0;
     sym_expected          = 0;
     poll_weights          = 1'b0;
+    poll_error            = 1'b0;
+    error_aimed           = 0;
+    error_aim_count       = 0;
+    error_cleared         = 0;
+    error_near            = '{default: 0};
+    error_either          = '{default: 0};
     rst_n       = 1'b0;
     reg_rst_n   = 1'b0;
     scan_en     = 1'b0;
@@ -2029,15 +2797,19 @@ module loches_irc_tb;
     rotators = 2;
 `endif
     void'($value$plusargs("rotators=%d", rotators));
-    suffix = (rotators == 1) ? "_r1" : "";
+    version_expected = version_value(rotators);
+    suffix           = (rotators == 1) ? "_r1" : "";
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
-        "restart", "config", "fullscale", "branchloss": case_name = test_name;
+        "restart", "config", "fullscale", "branchloss",
+        "midperiod":                                    case_name = test_name;
         "resets":                                       case_name = "restart";
         default:                                        case_name = "workload";
       endcase
     end
     load_case({case_name, suffix});
+    both_reset_pulse();
+    version_first_cycle("power-up");
 
     case (test_name)
       "workload":     run_workload();
@@ -2050,8 +2822,11 @@ module loches_irc_tb;
       "config",
       "fullscale",
       "branchloss":   run_case();
+      "midperiod":    run_midperiod();
       default:        fail({"unknown test ", test_name});
     endcase
+    reg_check(ADDR_VERSION, version_expected, "VERSION at the end of the run");
+    $display("VERSION %h read %0d times", version_expected, version_reads);
 
     $display("FIGURE cycles %0d", edge_count);
     $display("BENCH PASS");

@@ -8,6 +8,7 @@ from contextlib import contextmanager
 
 import model.loches
 import model.qr
+from model.error_power import LAST_INDEX, ErrorPower, error_term
 from model.solver import divide
 from model.qr import TAPS
 
@@ -41,10 +42,43 @@ def solve_stopping_at_floor(snapshot, floor):
     return weights, False
 
 
+# A restart clears the register but lets the period that it cuts publish
+def update_keeping_period(self, sym_index, y, reference, restart):
+    term = error_term(y, reference)
+    if restart:
+        self.value = 0
+    if sym_index == 0:
+        self.total       = term
+        self.period_open = True
+    else:
+        self.total = min(self.total + term, 0xFFFFFFFF)
+    if sym_index == LAST_INDEX and self.period_open:
+        self.value = self.total
+    return self.value
+
+
+def update_wrapping(self, sym_index, y, reference, restart):
+    term = error_term(y, reference)
+    if restart:
+        self.value = 0
+    if sym_index == 0:
+        self.total       = term
+        self.period_open = True
+    else:
+        self.total = (self.total + term) & 0xFFFFFFFF
+        if restart:
+            self.period_open = False
+    if sym_index == LAST_INDEX and self.period_open:
+        self.value = self.total
+    return self.value
+
+
 PATCHES = {
     "no_quadrant":  [(model.qr, "cordic_vector", vector_without_quadrant_step)],
     "no_conjugate": [(model.loches, "make_row", row_without_conjugate)],
     "floor_stops":  [(model.loches, "solve", solve_stopping_at_floor)],
+    "restart_keeps_period": [(ErrorPower, "update", update_keeping_period)],
+    "wrapping_sum":         [(ErrorPower, "update", update_wrapping)],
 }
 
 
