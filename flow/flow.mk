@@ -7,12 +7,7 @@ KIT      ?= asap7
 BLOCK    ?= irc
 TOP      ?= loches_irc
 THREADS  ?= 4
-# ECO = 1 builds the layout by the ECO's stages on a released one, in a
-# folder of its own (flow/eco.mk), and METAL = 1 by release 1.2's metal-only
-# ECO on release 1.1's (flow/metal.mk).
-ECO      ?=
-METAL    ?=
-PNR_DIR  ?= $(if $(METAL),build/metal/pnr,$(if $(ECO),build/eco/pnr,build/pnr))/$(BLOCK)_$(KIT)
+PNR_DIR  ?= build/pnr/$(BLOCK)_$(KIT)
 NETLIST  ?= build/synth/$(BLOCK)_$(KIT)/$(TOP).v
 SDC      ?= constraints/$(BLOCK)_flow.sdc
 
@@ -45,11 +40,6 @@ $(PNR_DIR)/$(1).odb: $(call stage_script,$(2)) $(3) $(FLOW_COMMON)
 	@grep '^FIGURE' $(PNR_DIR)/logs/$(1).log || true
 endef
 
-ifneq ($(METAL),)
-include flow/metal.mk
-else ifneq ($(ECO),)
-include flow/eco.mk
-else
 ifeq ($(BLOCK),pair)
 # A pair without its block's views and layout builds them first.
 $(PAIR_VIEWS) $(BLOCK_VIEWS)/final.gds &:
@@ -67,7 +57,6 @@ $(eval $(call flow_stage,5_cts,clock,$(PNR_DIR)/4_place.odb))
 $(eval $(call flow_stage,6_grt,route,$(PNR_DIR)/5_cts.odb))
 $(eval $(call flow_stage,7_final,finish,$(PNR_DIR)/6_grt.odb))
 $(eval $(call flow_stage,8_eco,eco,$(PNR_DIR)/7_final.odb))
-endif
 
 # The last stage also writes the final database, DEF, netlist and parasitics.
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/8_eco.odb ;
@@ -117,7 +106,7 @@ pnr-views: $(PNR_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/$(T
 # The views handed to chip integration, one folder a product, each file
 # named by product and corner or mode, with a manifest of sizes and checksums
 PRODUCT      = $(TOP)_$(KIT)
-HANDOFF_ROOT ?= $(if $(METAL),build/metal/handoff,$(if $(ECO),build/eco/handoff,build/handoff))
+HANDOFF_ROOT ?= build/handoff
 HANDOFF_DIR  = $(HANDOFF_ROOT)/$(PRODUCT)
 
 .PHONY: pnr-handoff

@@ -10,7 +10,7 @@
 # floorplan gives a side of band M.
 set unit_rules {
     S1       {u_deskew u_regressor}
-    S2       {u_combiner u_slicer}
+    S2       {u_combiner u_slicer u_error_power}
     S3       {u_weight_solver}
     M.pass   {u_passthrough}
     engine*  {u_qr_array.u_vector u_qr_array.rotator*}
