@@ -30,18 +30,10 @@ KIT_LEFS_ihp   = $(IHP_DIR)/lef/sg13g2_tech.lef $(IHP_DIR)/lef/sg13g2_stdcell.le
 # ----------------------------------------------------------------------------
 
 # A configuration is BLOCK_KIT, with designs/BLOCK_KIT.json and signoff/BLOCK_KIT.toml.
-# Release 1.1's ECO is BLOCK_KIT_eco, with its design file in eco/designs and
-# its results under ECO_ROOT.
-# Release 1.2's metal-only ECO is BLOCK_KIT_metal, with its design file in
-# eco/metal/designs and its results under METAL_ROOT.
-ECO_ROOT      ?= build/eco
-METAL_ROOT    ?= build/metal
 config_block   = $(word 1,$(subst _, ,$(1)))
 config_kit     = $(word 2,$(subst _, ,$(1)))
 config_top     = $(if $(filter pair,$(call config_block,$(1))),loches_irc_pair,loches_irc)
-config_eco     = $(filter %_eco,$(1))
-config_metal   = $(filter %_metal,$(1))
-design_file    = $(if $(call config_eco,$(1)),eco/designs/$(1).json,$(if $(call config_metal,$(1)),eco/metal/designs/$(1).json,designs/$(1).json))
+design_file    = designs/$(1).json
 json_list      = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(call design_file,$(1)) $(2))
 config_files   = $(call json_list,$(1),files)
 config_defines = $(call json_list,$(1),defines)
@@ -52,10 +44,9 @@ SYNTH_ROOT   ?= build/synth
 EQUIV_ROOT   ?= build/eqcheck
 SIGNOFF_ROOT ?= build/signoff
 
-# The metal-only ECO's synthesis serves its proofs alone, as their hints.
-synth_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/synth/$(patsubst %_eco,%,$(1)),$(if $(call config_metal,$(1)),$(METAL_ROOT)/synth/$(patsubst %_metal,%,$(1)),$(SYNTH_ROOT)/$(1)))
-synth_sdc = $(if $(call config_eco,$(1))$(call config_metal,$(1)),$(ECO_ROOT)/synth_constraints/irc_synth.sdc,constraints/$(call config_block,$(1))_flow.sdc)
-equiv_dir = $(if $(call config_eco,$(1)),$(ECO_ROOT)/eqcheck/$(patsubst %_eco,%,$(1)),$(if $(call config_metal,$(1)),$(METAL_ROOT)/eqcheck/$(patsubst %_metal,%,$(1)),$(EQUIV_ROOT)/$(1)))
+synth_dir = $(SYNTH_ROOT)/$(1)
+synth_sdc = constraints/$(call config_block,$(1))_flow.sdc
+equiv_dir = $(EQUIV_ROOT)/$(1)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -121,8 +112,7 @@ endef
 # The pair's RTL is the block's, so its coverage and mutants are measured at the block alone
 CI_CHECKS_irc  = lock,design,bench,coverage,mutants
 CI_CHECKS_pair = lock,design,bench
-CI_CHECKS_eco  = lock,design,bench
-ci_checks      = $(CI_CHECKS_$(if $(call config_eco,$(1))$(call config_metal,$(1)),eco,$(call config_block,$(1))))
+ci_checks      = $(CI_CHECKS_$(call config_block,$(1)))
 
 # config, input of the early run
 define signoff_rules
