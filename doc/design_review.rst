@@ -354,7 +354,7 @@ plan, with the tests and checks that hold them.
 Release 1.2 adds a read-only VERSION register at address 0x2C to release
 1.1's routed layouts of both products, made in metal alone from release 1.1's
 spare cells by the fix procedure of the Loches-IRC integration notes (section
-9). VERSION reads the minor release (2) in bits 7 to 0, the major release (1)
+9, at commit ``ead6843``). VERSION reads the minor release (2) in bits 7 to 0, the major release (1)
 in bits 15 to 8 and the number of rotation engines (2 on ASAP7, 1 on IHP) in
 bits 19 to 16, with the other bits 0. Releases 1.0 and 1.1 read 0 there. The
 change was reviewed before its RTL. The following table lists the cases that
@@ -468,3 +468,104 @@ in metal*).
      - Release 1.2's pairs take their own arrival tables and port budgets,
        written from the new block views.
      - ``make metal-budgets`` and sign-off timing of both pairs.
+
+4. Release 1.3
+==============
+
+Release 1.3 mends the weight solver's snapshot capture, which mixed two
+opening rows for good after one frame whose length is not a multiple of 64
+symbols, and lays both products out anew from the RTL, which now holds
+releases 1.1's and 1.2's registers. The mend was reviewed by working frames
+of other lengths, restarts, resets and stalls through the RTL cycle by cycle,
+in a simulation that labels every write-back with its row. The following
+table lists the failing cases and the faults found.
+
+.. list-table:: Release 1.3 findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 48
+     - Frames of 64, 64, 64, 40 and then 64 symbols. The opening rows of
+       index 32 of the short frame and index 0 of the next come 64 cycles
+       apart, and each writes its snapshot over 163 (ASAP7) or 182 (IHP)
+       cycles. The capture mask mixes both rows and stays one row out of
+       step, the bank is written while a solve reads it
+       (``snapshot_overlap`` fails), and on ASAP7 the solve rate halves.
+     - high
+     - A capture starts only with a row's first entry while no snapshot
+       waits or is solved, and takes each later entry only right after the
+       entry written before it in the schedule's order.
+     - Bench run ``shortframe`` on both products, which fails on the RTL
+       before the mend. SOLVES advances by one every 32 symbols over 8
+       frames after the short frame.
+   * - 49
+     - With that rule alone, ASAP7 frames of 64, 64, 54, 2 and 64 symbols.
+       An opening row whose first entry was refused during a solve joins
+       the next opening row's capture after z1, since the gap from z1 to
+       r22 in the write order (21 cycles) and three others exceed the
+       interval of 16. The solve reads r11 to z1 of one row and r22 to z4
+       of the other.
+     - high
+     - The sequencer marks an opening row for the snapshot only when no
+       marked row is in the array, so the marked write-backs of two rows
+       never interleave. The assertion ``snapshot_rows`` holds it.
+     - The review's simulation of frames of 1 to 130 symbols at 16 phases
+       on both products. ``snapshot_rows`` in every bench run.
+   * - 50
+     - Frames of 64, 64, 64 and 33 symbols and a restart at the next
+       opening symbol. The row of index 32 of the short frame enters the
+       array before the restart and starts its capture after it, and its
+       set is published after the restart.
+     - low
+     - None. With frames that are a multiple of 64 symbols such a row has
+       written its last entry long before the restart, and other frames are
+       not defined to the bit. The weight solver unit section states it.
+     - The review's simulation.
+   * - 51
+     - An opening row that takes no snapshot still clears the flag by which
+       the captured row's set waits for its second publication symbol, so
+       after a frame of 22 symbols a set is in force from n\ :sub:`0` + 70
+       rather than n\ :sub:`0` + 48.
+     - low
+     - None. Publication times after frames of other lengths are not
+       defined, and one set is still published every 32 symbols once the
+       frames are a multiple of 64 symbols again.
+     - The review's simulation. Bench run ``shortframe``.
+   * - 52
+     - The error power unit, VERSION and the snapshot rule came after RTL
+       freeze. Laid out in the frozen outline they place at 60.1% (ASAP7)
+       and 59.8% (IHP) against the 58% for which the outline was sized,
+       and the floorplan check's band of 57% to 59% fails.
+     - low
+     - The outline stays as frozen, as the chip's row needs. The floorplan
+       check holds the frozen outline and a utilization of at least 57%,
+       and reports one over 59% as logic added since the freeze.
+     - Floorplan check in CI, and the die area goal of sign-off.
+   * - 53
+     - The spare clusters of releases 1.1 and 1.2 were placed by the release
+       1.1 ECO, so a new layout from the RTL holds none, and a later fix in
+       metal alone is no longer possible.
+     - medium
+     - None in this release, whose scope is the mend. The integration notes
+       state that a later fix needs new cells.
+     - None.
+   * - 54
+     - One sample every four cycles on IHP, frames of 64, 64, 29, 17 and
+       then 64 symbols. The opening rows of symbols 157 and 174 find the
+       one-entry buffer full and are dropped, so two publication symbols
+       after the return to 64-symbol frames pass without a new set, where
+       the first draft of the specification allowed one. Letting an
+       opening row replace a held row does not hold a bound of one either,
+       since a marked row whose capture was refused still keeps the next
+       opening row unmarked.
+     - low
+     - The block specification, section 5.1, names dropped opening rows
+       and allows two publication symbols without a set. From the second
+       frame of 64 symbols on, every publication symbol publishes.
+     - The review's simulation of 20,000 random frame sequences on each
+       product.

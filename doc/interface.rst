@@ -802,13 +802,13 @@ are ignored and get an OKAY response, and its bits 31 to 20 read 0.
    * - ASAP7
      - 2
      - 1
-     - 2
-     - 0x00020102
+     - 3
+     - 0x00020103
    * - IHP SG13G2
      - 1
      - 1
-     - 2
-     - 0x00010102
+     - 3
+     - 0x00010103
 
 The engine count sets the array's update interval, 16 cycles with two
 engines and 32 with one (section 7.2, ROWS_ABSORBED). Releases 1.0 and 1.1
@@ -827,8 +827,11 @@ every release. Software therefore tells the releases apart as follows.
        pilot period with any decision error has passed.
    * - Bits [15:0] at 0x0102
      - 1.2, with ERROR_POWER at 0x28 and the engine count in bits [19:16]
+   * - Bits [15:0] at 0x0103
+     - 1.3, as 1.2, with the weight solver's snapshot capture of the block
+       specification, section 5.1
 
-No other address changes in release 1.2. Every alias of 0x2C that a partial
+No other address changes in releases 1.2 and 1.3. Every alias of 0x2C that a partial
 address decode would hit still reads as in release 1.1: the unaligned
 addresses 0x2D to 0x2F and 0x2C with bit 6 or bit 7 set (0x6C, 0xAC, 0xEC) read 0,
 0x2C with bit 4 set is PILOT3 (0x3C), and ERROR_POWER (0x28), SYMBOLS (0x24)

@@ -116,12 +116,10 @@ density (Loches-IRC integration notes, section 8 Fill and density). Sign-off's s
 49,474 cells of the synthesized netlist, buffers and ties aside, against its
 bar of 1.5 times the locked size of 60,000.
 
-Release 1.1 adds the unit ``irc_error_power``, which sums the squared
-decision error of each pilot period from the slicer's registered output and
-reference, and its read entry in the register file (Loches-IRC interface
-specification, section 7.5). It is brought into the routed blocks by an ECO
-with spare cells, which adds 2,908 cells to the ASAP7 block and 4,869 to the
-IHP block (record *Release 1.1: the error power ECO*).
+The unit ``irc_error_power`` sums the squared decision error of each pilot
+period from the slicer's registered output and reference, and the register
+file reads it at ERROR_POWER (Loches-IRC interface specification, section
+7.5). It sits in band S2 beside the slicer.
 
 3. Data flow
 ============
@@ -304,8 +302,24 @@ the QR array's unit section.
 
 Rows overlap in the array, so no clock edge sees a consistent R. Each snapshot
 entry is therefore captured from the write-back bus when it is written for the
-row of an opening symbol. When all 14 entries are captured, the snapshot is
-complete.
+row of an opening symbol. A row writes its 14 entries in a fixed order, over 163
+cycles with two rotation engines and 182 cycles with one. Only one opening row
+at a time carries the snapshot. An opening row that enters the array while an
+earlier one is still in it carries none. A capture starts with the first entry
+of the row that carries the snapshot, and only while no snapshot is waiting or
+being solved. It then takes each later entry right after the entry before it
+in that order. When all 14 entries are captured, the snapshot is complete.
+
+An opening row that is dropped (section 3.4), that carries no snapshot, or
+whose first entry finds a snapshot waiting for the pending register or being
+solved, takes no snapshot, and its opening gives no weight set. With frames
+that are a multiple of 64 symbols, every opening row finds the array and the
+solver free. After a frame of another length an opening row can be dropped,
+come while the previous one is still in the array, or find a snapshot waiting
+or solved, and it is then left out. Once the frames are a multiple of 64
+symbols again, at most two publication symbols pass without a new set, and
+from the second frame of 64 symbols on a set is published at every
+publication symbol.
 
 5.2 Back-substitution
 ---------------------
@@ -356,8 +370,11 @@ sets the floor for its k.
 The result waits in the pending register. At each publication symbol a pending
 set becomes the active set, from that symbol on, and the pending register
 empties. The weights solved from opening symbol n\ :sub:`0` are so in force from
-symbol n\ :sub:`0` + 48. The solver must have finished reading the snapshot
-before the next opening row writes it, which an assertion checks.
+symbol n\ :sub:`0` + 48 when the frames are a multiple of 64 symbols, and can
+come into force later after a frame of another length. An opening that takes
+no snapshot (section 5.1) adds no set, and the active set stays in force
+until the next set is published. No snapshot entry is written while a
+snapshot waits or is solved, which an assertion checks.
 
 6. Configuration, restart and mode
 ==================================
@@ -465,7 +482,12 @@ table.
 
 The die area is a goal of each block's sign-off. A later change of the RTL
 needs a reason from a report, a review or a failing test, and is recorded with
-that reason.
+that reason. The outline stays as frozen. The later changes are the error
+power unit and the VERSION register, which the interface specification
+describes, and the snapshot rule of section 5.1, which mends a capture that
+mixed two opening rows after a frame of another length. Release 1.3 places
+them in the frozen outline at the utilization that the floorplan section
+gives.
 
 9. Unit sections
 ================

@@ -26,7 +26,7 @@ COMMAND_TRACK       = 1 << 2
 COMMAND_ACQUIRE     = 1 << 3
 
 RELEASE_MAJOR   = 1
-RELEASE_MINOR   = 2
+RELEASE_MINOR   = 3
 
 K_MIN           = 3
 K_MAX           = 10

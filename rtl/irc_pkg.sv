@@ -89,7 +89,7 @@ package irc_pkg;
   // Register contents
   localparam logic [31:0] ID_VALUE          = 32'h4C49_5243;
   localparam logic [7:0]  RELEASE_MAJOR     = 8'd1;
-  localparam logic [7:0]  RELEASE_MINOR     = 8'd2;
+  localparam logic [7:0]  RELEASE_MINOR     = 8'd3;
   localparam logic [1:0]  QAM_RESET         = 2'd0;
   localparam logic [3:0]  K_RESET           = 4'd6;
   localparam logic [3:0]  K_MIN             = 4'd3;

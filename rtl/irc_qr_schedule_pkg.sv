@@ -76,4 +76,10 @@ package irc_qr_schedule_pkg;
   localparam logic [1:0][31:0][7:0] QR_WB_AGE =
     {{8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd3, 8'd4, 8'd4, 8'd1, 8'd4, 8'd2, 8'd8, 8'd0, 8'd2, 8'd2, 8'd2, 8'd6, 8'd0, 8'd10, 8'd7, 8'd7}, {8'd1, 8'd0, 8'd0, 8'd4, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd5, 8'd0, 8'd0, 8'd0, 8'd2, 8'd0, 8'd2, 8'd0, 8'd2, 8'd0, 8'd1, 8'd0, 8'd1, 8'd3, 8'd1, 8'd0, 8'd1, 8'd0, 8'd0, 8'd4, 8'd0, 8'd4}};
 
+  // Snapshot write order: the first entry, and the entry written just before each
+  localparam logic [1:0][7:0] QR_WB_FIRST =
+    {8'd0, 8'd0};
+  localparam logic [1:0][13:0][7:0] QR_WB_PREVIOUS =
+    {{8'd12, 8'd10, 8'd9, 8'd11, 8'd8, 8'd7, 8'd6, 8'd5, 8'd4, 8'd3, 8'd2, 8'd1, 8'd0, 8'd0}, {8'd12, 8'd11, 8'd10, 8'd9, 8'd8, 8'd7, 8'd6, 8'd5, 8'd4, 8'd3, 8'd2, 8'd1, 8'd0, 8'd0}};
+
 endpackage

@@ -66,6 +66,7 @@ module irc_sequencer
   logic       hold_restart;
   logic       hold_snap;
   logic [3:0] hold_k;
+  logic       snap_in_flight;
 
   if (ROTATORS == 2) begin : every_second
     assign pattern = ~row_index[0];
@@ -86,10 +87,14 @@ module irc_sequencer
     end
   end
 
+  // One opening row at a time writes the snapshot. An opening row that comes
+  // while another is still in the array carries no snapshot, since the
+  // write-back orders of two rows overlap and the solver could not tell
+  // their entries apart.
   always_ff @(posedge clk) begin
     if (hold_load) begin
       hold_restart <= row_restart;
-      hold_snap    <= (row_index[4:0] == 5'd0);
+      hold_snap    <= (row_index[4:0] == 5'd0) & ~snap_in_flight;
       hold_k       <= row_k;
     end
   end
@@ -117,6 +122,8 @@ module irc_sequencer
       age_k_next       = age_k;
     end
   end
+
+  assign snap_in_flight = |(age_valid_next & age_snap_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -319,6 +326,10 @@ module irc_sequencer
   end
 
   assert property (@(posedge clk) disable iff (rst || !reset_seen) $onehot0(wb_select));
+
+  // One opening row in the array writes the snapshot
+  snapshot_rows : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    $countones(age_valid & age_snap) <= 1);
 
   // An R component is written 12 cycles after its read and read again only after the write
   for (genvar component = 0; component < 28; component++) begin : recursion_check

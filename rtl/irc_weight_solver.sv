@@ -3,7 +3,11 @@
 // Weight solver by back-substitution on the R snapshot
 // =============================================================================
 
-module irc_weight_solver (
+module irc_weight_solver
+  import irc_qr_schedule_pkg::*;
+#(
+  parameter int ROTATORS = 2
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
@@ -55,19 +59,31 @@ module irc_weight_solver (
   logic [13:0]       bank_enable;
   logic [13:0][39:0] bank;
   logic [13:0]       captured;
+  logic [13:0]       in_order;
   logic              snapshot_complete;
   logic              snapshot_first;
   logic [18:0]       floor_latched;
   logic              solve_start;
 
+  localparam int FIRST = int'(QR_WB_FIRST[ROTATORS-1]);
+
+  // A capture starts only with the first entry of a row, while the bank is
+  // free, and takes each later entry only right after the one written before
+  // it in the schedule. Entries of a second opening row, or of a row whose
+  // first entry found the bank in use, are so never written to the bank.
   always_comb begin
     for (int e = 0; e < 14; e++) begin
-      bank_enable[e] = capture_valid & (capture_entry == 4'(e));
+      if (e == FIRST) begin
+        in_order[e] = ~|captured & ~busy;
+      end else begin
+        in_order[e] = ~captured[e] & captured[4'(QR_WB_PREVIOUS[ROTATORS-1][e])];
+      end
+      bank_enable[e] = capture_valid & (capture_entry == 4'(e)) & in_order[e];
     end
   end
 
   assign snapshot_complete = &captured;
-  assign snapshot_first    = capture_valid & (~|captured | snapshot_complete);
+  assign snapshot_first    = bank_enable[FIRST];
 
   irc_solver_snapshot u_snapshot (
     .clk          (clk),
@@ -77,12 +93,11 @@ module irc_weight_solver (
     .entries      (bank)
   );
 
-  // A write after a complete snapshot belongs to the next opening row
   always_ff @(posedge clk) begin
     if (rst | restart | solve_start) begin
       captured <= '0;
-    end else if (capture_valid) begin
-      captured <= (snapshot_complete ? 14'd0 : captured) | bank_enable;
+    end else begin
+      captured <= captured | bank_enable;
     end
   end
 
@@ -454,9 +469,9 @@ module irc_weight_solver (
       reset_seen <= 1'b1;
     end
   end
-  // The next opening row must not overwrite the bank while it is solved
+  // No bank write while a solve reads it or while a complete snapshot waits
   snapshot_overlap : assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    !(capture_valid && (busy || solve_start)));
+    !(|bank_enable && (busy || solve_start || snapshot_complete)));
 `endif
 
 endmodule

@@ -267,7 +267,9 @@ module loches_irc
     .busy           ()
   );
 
-  irc_weight_solver u_weight_solver (
+  irc_weight_solver #(
+    .ROTATORS (ROTATORS)
+  ) u_weight_solver (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),

@@ -557,6 +557,12 @@ class Tables:
             self.wb_age[cycle % ii]   = cycle // ii
             self.wb_phases.add(cycle % ii)
 
+        order = sorted(plan.writeback, key=lambda entry: plan.writeback[entry])
+        self.wb_first    = order[0]
+        self.wb_previous = [0] * 14
+        for rank, entry in enumerate(order):
+            self.wb_previous[entry] = order[rank - 1] if rank else entry
+
     @staticmethod
     def writers(segments, count, move_base):
         table = [dict() for _ in range(count)]
@@ -654,6 +660,10 @@ def emit(plans, path):
         declare("QR_WB_PHASES", [2], [mask(t.wb_phases) for t in tables], 32),
         declare("QR_WB_ENTRY", [2, 32], [t.wb_entry for t in tables], 8),
         declare("QR_WB_AGE", [2, 32], [t.wb_age for t in tables], 8),
+        "",
+        "  // Snapshot write order: the first entry, and the entry written just before each",
+        declare("QR_WB_FIRST", [2], [t.wb_first for t in tables], 8),
+        declare("QR_WB_PREVIOUS", [2, 14], [t.wb_previous for t in tables], 8),
         "",
         "endpackage",
     ]

@@ -79,8 +79,8 @@ package irc_tb_pkg;
   // VERSION_BITS holds the bits that VERSION sets in either product. A
   // partial decode that lets VERSION into another register's read shows only
   // where that register's value has these bits at 0.
-  localparam logic [15:0] RELEASE_NUMBER = 16'h0102;
-  localparam logic [31:0] VERSION_BITS   = 32'h0003_0102;
+  localparam logic [15:0] RELEASE_NUMBER = 16'h0103;
+  localparam logic [31:0] VERSION_BITS   = 32'h0003_0103;
 
   // Addresses that 0x2C becomes with one of bits 5 to 2 changed, with bits
   // 1 and 0 other than 00, or with bits 7 and 6 other than 00

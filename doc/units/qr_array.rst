@@ -45,7 +45,7 @@ wb_valid            out        1       An entry of R is on the write-back bus
 wb_entry            out        4       Entry number, 0 to 13 in the order r11 r12 r13 r14 z1 r22 r23 r24 z2 r33 r34 z3 r44 z4
 wb_re               out        20      Real part of the entry
 wb_im               out        20      Imaginary part of the entry, 0 for a diagonal entry
-wb_snap             out        1       The entry belongs to an opening row (row_index mod 32 = 0)
+wb_snap             out        1       The entry belongs to the opening row that carries the snapshot
 absorbed_pulse      out        1       One cycle for every row that starts
 dropped_pulse       out        1       One cycle for every pattern row that is dropped
 busy                out        1       A row is held or in flight
@@ -249,6 +249,10 @@ is on the bus in a cycle. The R bank is read in the phase of the table above and
 snapshot entry by entry from the bus, so it sees one row's R although the rows
 overlap in the array. For ``ROTATORS`` = 2 the last write-back of an opening row
 (z4) comes 163 cycles after its start, and for ``ROTATORS`` = 1 (z4) 182 cycles after.
+An opening row is marked only when no marked row is in the array as it enters
+the holding buffer, so the marked write-backs of two rows never interleave.
+With frames that are a multiple of 64 symbols opening rows are 32 symbols
+apart, and every one is marked.
 
 8 Checks in the RTL
 -------------------

@@ -10,7 +10,7 @@ Weight solver
 ----------
 
 The weight solver captures a snapshot of R and z from the QR array's write-back
-bus for every opening symbol, solves R w = z by back-substitution and holds the
+bus for the opening symbols, solves R w = z by back-substitution and holds the
 pending and active weight sets. The active set drives the combiner. The arithmetic
 of the solve is defined by the specification's section on back-substitution. This
 section describes how the solver carries it out.
@@ -23,8 +23,9 @@ whatever the data, floored diagonals included.
 2 Ports
 -------
 
-The module ``irc_weight_solver`` has no parameters and the ports in the following
-table. Every port is synchronous to ``clk``.
+The module ``irc_weight_solver`` has the parameter ``ROTATORS`` (1 or 2), which
+selects the schedule's order of the snapshot writes, and the ports in the
+following table. Every port is synchronous to ``clk``.
 
 .. table:: Ports of ``irc_weight_solver``
 
@@ -40,6 +41,7 @@ table. Every port is synchronous to ``clk``.
    ``wb_im``            in         20           Imaginary part of the entry
    ``wb_snap``          in         1            The write belongs to the row of an opening symbol
    ``floor``            in         19           Floor of r\ :sub:`ii`, unsigned
+   ``opening_strobe``   in         1            Pulse at an opening symbol (section 5)
    ``publish_strobe``   in         1            Pulse at a publication symbol (section 5)
    ``restart``          in         1            Pulse at the restart point (section 5)
    ``weights``          out        4 x 2 x 18   Active set, ``weights[i-1][0]`` is Re w\ :sub:`i`
@@ -72,26 +74,46 @@ as in the following table.
    r11    r12    r13    r14    z1     r22    r23    r24    z2     r33    r34    z3     r44    z4
    =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-Only the real part of a diagonal entry is used. Every entry must be written exactly
-once for each opening row, in any order, and indices 14 and 15 must not appear
-with ``wb_snap``.
+Only the real part of a diagonal entry is used. Every opening row writes each
+entry exactly once, in the order of the QR array's schedule, and indices 14 and
+15 never appear with ``wb_snap``. The schedule package gives that order as the
+first entry (``QR_WB_FIRST``) and the entry written just before each other one
+(``QR_WB_PREVIOUS``). The first entry is r11 in both configurations. With two
+rotation engines z3 is written before r34, and otherwise the entries come in
+index order.
 
 A mask of 14 bits records the entries captured, and the snapshot is complete when
-every bit is set. A snapshot write that finds the mask empty or complete starts a
-new snapshot. The mask then restarts from that entry, and ``floor`` is latched for
-the solve of the new snapshot in the cycle after that write is on the bus. A new
-opening row therefore replaces a complete snapshot that is still waiting for the
-pending register. The mask is cleared when a solve starts, on ``restart`` and on
-``rst``, so a snapshot captured before a restart is never solved.
+every bit is set. A write reaches the bank only in the following cases.
+
+- The first entry, when the mask is empty and ``busy`` is low. It starts a
+  capture, and ``floor`` is latched for its solve in the cycle after that write
+  is on the bus.
+- Any other entry, when its own bit is clear and the bit of the entry before it
+  is set.
+
+Every other snapshot write is ignored. The sequencer lets one opening row at a
+time carry ``wb_snap``, so the marked writes of two rows never overlap in time
+and a capture holds the entries of one row only. A marked row whose first
+entry is ignored has all its entries ignored, so it takes no snapshot, and a
+complete snapshot is never replaced while it waits for the pending register.
+The mask is cleared when a solve starts, on ``restart`` and on ``rst``.
+
+A row that entered the array before a restart can still start a capture after
+the restart's ``restart`` pulse. With frames that are a multiple of 64 symbols
+such a row has written its last entry long before, since opening rows are 32
+symbols apart. After a frame of another length it can be solved and its set
+published after the restart, which the specification allows, since such
+frames are not defined to the bit.
 
 3.2 Overlap assertion
 ~~~~~~~~~~~~~~~~~~~~~
 
 The solver reads the bank and the latched floor during the whole solve. The
-assertion ``snapshot_overlap`` fails when a snapshot write reaches the bank while
-``busy`` is high or in the cycle in which a solve starts. The last read of the bank
-is in step 37 of the schedule, so the assertion is 10 cycles stricter than the
-reads require.
+assertion ``snapshot_overlap`` fails when a write reaches the bank while ``busy``
+is high, in the cycle in which a solve starts, or while the snapshot is complete.
+The capture rule of section 3.1 holds such writes off, so the assertion checks
+that rule. The last read of the bank is in step 37 of the schedule, so the
+assertion is 10 cycles stricter than the reads require.
 
 3.3 Clock gates
 ~~~~~~~~~~~~~~~
