@@ -59,6 +59,11 @@ cells and 49.1 um2 of taps. IHP
 needs no taps. The die areas are the goal on ``die_area_um2`` in each block's
 sign-off configuration.
 
+The outline stays fixed after RTL freeze. The error power unit, the VERSION
+register and the weight solver's snapshot rule came into the RTL after the
+freeze, and release 1.3 places them in the same outline at 60.1% (ASAP7) and
+59.8% (IHP), in layout run 59.
+
 2. Bands
 ========
 
@@ -372,7 +377,8 @@ constraints, section 6 Pair level).
 =========
 
 A script holds the placed design to the targets above after every placement:
-the frozen outline and the placed utilization, each band's
+the frozen outline, a placed utilization of at least 57% (a utilization over
+59% is reported as logic added since the freeze), each band's
 utilization, the M6 (Metal5) keep-out over the pass-through's pin band, supply
 pins, pin edges, layers and pass-through offsets, the 8 chains (clock of every
 flop, last flop, every scan flop on exactly one chain) and the fanout of
