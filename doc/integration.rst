@@ -357,154 +357,30 @@ not enter the block's outline on those layers. M8 and M9 are the chip's:
 the chip may fill them over the block as its own rules need, keeping its
 spacing from the block's M8 supply straps, on which its grid lands.
 
-9. Releases 1.1 and 1.2 and spare cells
-=======================================
+9. Releases
+===========
 
-Release 1.1 adds the read-only register ERROR_POWER at address 0x28
-(Loches-IRC interface specification, section 7.5) to release 1.0's routed
-blocks by a functional ECO. Pins, pin order, outline and every start cell's
-place are unchanged, so a chip that abuts release 1.0's abstract takes release
-1.1's views without a change to its floorplan. The ECO's views are written
-into ``build/eco/handoff/loches_irc_KIT`` with the same names and manifest as
-in section 7. The pair's ring keeps release 1.0's netlist, placement and
-wiring. Each pair's ECO reads release 1.0's routed pair DEF on the ECO's
-block views and writes its own database, whose DEF equals release 1.0's byte
-for byte, and its sign-off freezes netlist, placement, base layers, pins, pin
-order, outline and clock tree against that DEF with every figure at 0.
+Release 1.3 is laid out anew from the RTL. The RTL holds the read-only
+registers ERROR_POWER (address 0x28) and VERSION (address 0x2C), which
+releases 1.1 and 1.2 added to release 1.0's routed blocks by ECOs
+(Loches-IRC interface specification, sections 7.5 and 7.6), and the weight
+solver's snapshot rule (Loches-IRC block specification, section 5.1), which
+mends a capture that mixed two opening rows after a frame whose length is not
+a multiple of 64 symbols. VERSION reads 0x00020103 on ASAP7 and 0x00010103
+on IHP.
 
-On IHP the ECO's loads on the core reset synchronizer's output sit behind a
-buffer of their own, sg13g2_buf_2 beside the synchronizer, and the ECO's
-wires run beside the release's reset buffer chain. The ready outputs, which
-the core reset gates, therefore keep less setup in the pair than in release
-1.0, +0.076 ns against +0.140 ns at the slow corner.
+The outline is the one frozen at RTL freeze, and the pins are placed on it by
+the same script from the same interface table, so the pins, their order and
+the supply straps at the edges are those of the earlier releases. Cells,
+placement, clock tree and routing are new, so the chip must read release
+1.3's views and time its row again. The pair's ring is built anew on them.
 
-The same ECO places spare cells for later fixes in metal alone, about 1% of
-each block's cells, in clusters spread over every band of the floorplan.
-Each cluster holds the cells in the following table, a tie-low cell whose net
-holds every spare input, and no flop. Outputs are open, and every spare cell
-is marked dont_touch. A cell is named ``spare_BAND_N_KIND`` and the tie-low
-net ``spare_BAND_N_low``.
-
-.. table:: Spare cells of one cluster
-
-   ================  ============================  ============================
-   Kind              ASAP7                         IHP
-   ================  ============================  ============================
-   ``inv_0, inv_1``  INVx2_ASAP7_75t_L             sg13g2_inv_2
-   ``buf_0, buf_1``  BUFx2_ASAP7_75t_L             sg13g2_buf_2
-   ``nand2``         NAND2x1_ASAP7_75t_L           sg13g2_nand2_1
-   ``nor2``          NOR2x1_ASAP7_75t_L            sg13g2_nor2_1
-   ``aoi21``         AOI21x1_ASAP7_75t_L           sg13g2_a21oi_1 (``a21oi``)
-   ``mux2``          none in the kit's library     sg13g2_mux2_1
-   ``xor2``          XOR2x1_ASAP7_75t_L            sg13g2_xor2_1
-   ``tielo``         TIELOx1_ASAP7_75t_L           sg13g2_tielo
-   ================  ============================  ============================
-
-The clusters of each band are spread on a grid over the band, in proportion
-to its area, as the following table gives.
-
-.. table:: Spare clusters by band
-
-   ======  ===============  ===============
-   Band    ASAP7            IHP
-   ======  ===============  ===============
-   S1      5                7
-   S2      5                8
-   S3      11               17
-   M       32               32
-   N       3                4
-   Total   56 (448 gates)   68 (612 gates)
-   ======  ===============  ===============
-
-A fix in metal alone takes the nearest cluster's cells, by the following
-procedure, which release 1.2 used first (section 9.1) and which is corrected
-here by what that use found.
-
-1. The fix starts from the release's routed database and DEF, which are read
-   and never written, with their checksums checked first.
-2. Each gate of the fix takes the nearest unused spare of its kind to the
-   pins that it joins. Its inputs leave the cluster's tie-low net for their
-   sources, its output drives a net of its own, and the pins of the release
-   that it takes over move to that net. Every cell keeps its place and size.
-   A spare whose open output lies under other nets' wires on every track
-   above it cannot be reached while those wires are held, and is listed in
-   the plan as shut in.
-3. Every net whose pins changed loses its wires: the fix's own nets, the
-   release nets that gain or lose a pin, and the tie-low nets of the
-   clusters used. No other net is routed. Those nets alone are routed in a
-   separate session from the DEF, in which every other net is made special
-   with its shapes as special wiring, and their routes are spliced into the
-   rewired DEF, which becomes the final layout. Global and detailed routing
-   on the routed database itself would move neighbouring nets and clock
-   trunks too.
-4. A rewired release net is routed again whole, so it can leave a layer that
-   the fix's own routes avoid. The sign-off configuration holds the release's
-   database under ``[frozen]`` with ``keep = ["placement", "base_layers",
-   "pins", "pin_order", "outline", "clock_tree"]``, and ``layers`` names the
-   layers that must stay unchanged, which can only be layers that no rerouted
-   net used. Goals bound cells added, removed, resized and moved at 0 and
-   nets rerouted at the fix's own count.
-5. On IHP the metal fill is drawn again over the whole block, and density is
-   checked at the block and the pair.
-6. The fix's wires beside the clock tree can move the block's mean clock
-   arrival by a picosecond, so the pair's arrival tables are written again
-   from the new views.
-
-A fix that needs a register cannot be made in metal alone, since the
-clusters hold no flop.
-
-9.1. Release 1.2
-----------------
-
-Release 1.2 adds the read-only VERSION register at address 0x2C (Loches-IRC
-interface specification, section 7.6) to release 1.1's routed blocks in metal
-alone. Cells, pins, pin order, outline and clock tree are release 1.1's, so a
-chip that takes release 1.1's views takes release 1.2's without a change to
-its floorplan. The views are written into ``build/metal/handoff/loches_irc_KIT``
-with the same names and manifest as in section 7. The pairs' rings stay as
-released in 1.0.
-
-The VERSION select is decoded from the read address register and the read
-strobe, partly from release 1.1's ERROR_POWER decode, and joins each read
-data bit that VERSION sets (bits 1, 8 and 17 on ASAP7, 1, 8 and 16 on IHP) on
-its least critical input. On ASAP7 that is the release's input of the read
-data OR gate, which keeps over 340 ps of setup. On IHP both inputs of that
-gate carry the core reset's path with under 0.75 ns, so the select joins the
-hold term of the read multiplexer's last gate (the read strobe's complement
-and the register's own output), which keeps over 8 ns. The spare cells that
-the fix used are given in the following table.
-
-.. table:: Spare gates used by release 1.2
-
-   ======  =========================================  ======================================
-   Band    ASAP7                                      IHP
-   ======  =========================================  ======================================
-   N       cluster 1: nand2, nor2, aoi21, inv_0,      cluster 1: nor2, nand2, mux2
-           inv_1
-   M       cluster 26: nor2, aoi21, inv_1; cluster    cluster 29: nand2, nor2, mux2;
-           30: aoi21                                  clusters 23 and 30: mux2
-   Total   9 gates                                    8 gates
-   ======  =========================================  ======================================
-
-The spare gates left after release 1.2 are given by band in the following
-table. On IHP ``spare_M_23_inv_1`` and ``spare_M_24_mux2`` are counted as
-left but are shut in by the release's wiring (step 2 above).
-
-.. table:: Spare gates left by band
-
-   ======  ================  ================
-   Band    ASAP7             IHP
-   ======  ================  ================
-   S1      40                63
-   S2      40                72
-   S3      88                153
-   M       252               283
-   N       19                33
-   Total   439 of 448        604 of 612
-   ======  ================  ================
-
-In band N, ASAP7 has two NAND2, two NOR2, two AOI21 and four inverters left,
-and IHP three NAND2, three NOR2 and three mux2.
+Release 1.3 holds no spare cells. The spare clusters of releases 1.1 and 1.2
+were placed by the release 1.1 ECO and are not part of the flow, so a later
+fix needs new cells, by an ECO on the routed database or by a new layout.
+The metal-only fix procedure that release 1.2 used, and the spare cells that
+it left, are described in these notes at commit ``ead6843``, with the ECO
+scripts that still stand in ``eco/`` and ``flow/eco``.
 
 10. Known weaknesses
 ====================

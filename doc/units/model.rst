@@ -333,11 +333,10 @@ Value             Fault                                            Checks that f
                   the floor
 ================  ===============================================  ==============================
 
-5 Release 1.1: error power
-==========================
+5 Error power
+=============
 
-Release 1.1's patch (``eco/patches/01_error_power.patch``) adds
-``model/error_power.py``. After each symbol's reference is chosen, the model
+``model/error_power.py`` models ERROR_POWER. After each symbol's reference is chosen, the model
 adds the symbol's error term, (Re d - Re y)^2 + (Im d - Im y)^2, to the sum
 of its pilot period, saturating at 0xFFFFFFFF, and publishes the sum at index
 63 if the period began at index 0 on or after the last restart. A restart's
