@@ -37,13 +37,13 @@ if {$::irc::kit eq "asap7"} {
     # and as its layout plans it, by corner. scripts/pair_budgets.py writes
     # the measured tables (make budgets-write) and checks them (make budgets).
     array set ::irc::block_arrival {
-        clk,slow         138.8  clk,typical      105.1  clk,fast          86.4
-        reg_clk,slow      69.1  reg_clk,typical   52.3  reg_clk,fast      43.0
+        clk,slow         138.9  clk,typical      104.8  clk,fast          86.0
+        reg_clk,slow      68.0  reg_clk,typical   51.3  reg_clk,fast      42.2
     }
     array set ::irc::planned_ring {slow 75.0 fast 45.0}
     array set ::irc::ring_arrival {
-        clk,slow          65.7  clk,typical       48.1  clk,fast          38.7
-        reg_clk,slow      68.2  reg_clk,typical   49.3  reg_clk,fast      38.8
+        clk,slow          64.8  clk,typical       47.3  clk,fast          38.0
+        reg_clk,slow      66.5  reg_clk,typical   48.1  reg_clk,fast      38.0
     }
 
 # ----------------------------------------------------------------------------
@@ -64,8 +64,8 @@ if {$::irc::kit eq "asap7"} {
     set ::irc::load                 0.010
 
     array set ::irc::block_arrival {
-        clk,slow          1.328  clk,typical       0.847  clk,fast          0.580
-        reg_clk,slow      0.662  reg_clk,typical   0.424  reg_clk,fast      0.291
+        clk,slow          1.246  clk,typical       0.794  clk,fast          0.540
+        reg_clk,slow      0.694  reg_clk,typical   0.444  reg_clk,fast      0.303
     }
     array set ::irc::planned_ring {slow 0.300 fast 0.140}
     array set ::irc::ring_arrival {
