@@ -116,7 +116,8 @@
       "+test=config",
       "+test=fullscale",
       "+test=branchloss",
-      "+test=midperiod"
+      "+test=midperiod",
+      "+test=shortframe"
     ]
   },
   "spec": "doc/spec.rst",

@@ -444,6 +444,10 @@ module loches_irc_tb;
   int          filler_pos        [2];
   int          sample_edge       [2][MAX_SAMPLES];
 
+  // frame markers in place of the case's own
+  bit          frame_plan_on;
+  bit          frame_start       [MAX_SAMPLES];
+
   // stalls of one branch
   localparam int MAX_STALLS = 4;
 
@@ -482,6 +486,7 @@ module loches_irc_tb;
     logic        ready;
     bit          held;
     stall_count    = 0;
+    frame_plan_on  = 1'b0;
     stream_on      = 1'b0;
     stream_request = 1'b0;
     stream_chaos   = 1'b0;
@@ -583,6 +588,9 @@ module loches_irc_tb;
             drive_branch(branch, 1'b1, position == stream_stray[branch], filler_data[branch]);
           end else begin
             word = (branch == 0) ? case_br0[position - stream_pre[branch]] : case_br1[position - stream_pre[branch]];
+            if (frame_plan_on) begin
+              word[24] = frame_start[position - stream_pre[branch]];
+            end
             drive_branch(branch, 1'b1, word[24], word[23:0]);
           end
         end else begin
@@ -629,6 +637,7 @@ module loches_irc_tb;
 
   int          sym_mode;
   int          sym_expected;
+  int          sym_exact;
   int          sym_count;
   int          sym_first_edge;
   int          sym_last_edge;
@@ -721,7 +730,7 @@ module loches_irc_tb;
           if (sym_count >= sym_expected) begin
             fail($sformatf("case %s: extra symbol %h after %0d symbols", case_name, seen, sym_expected));
           end
-          if (seen !== case_sym[sym_count]) begin
+          if (sym_count < sym_exact && seen !== case_sym[sym_count]) begin
             fail($sformatf("case %s: symbol %0d expected %h, got %h", case_name, sym_count,
                            case_sym[sym_count], seen));
           end
@@ -2729,6 +2738,211 @@ module loches_irc_tb;
   endtask
 
   // ==========================================================================
+  // Short frame
+  // ==========================================================================
+
+  // The workload case's samples with the frame markers moved, so that a frame
+  // of 40 symbols follows three of 64. Symbols before the short frame are
+  // those of the case, and later ones are not defined to the bit.
+  localparam int FRAMES                 = 13;
+  localparam int SHORT_FRAME            = 3;
+  localparam int FRAME_LENGTHS [FRAMES] = '{64, 64, 64, 40, 64, 64, 64, 64, 64, 64, 64, 64, 64};
+  localparam int SOLVE_PERIOD           = 32;
+
+  function automatic int frame_first(int frame);
+    int first;
+    first = 0;
+    for (int index = 0; index < frame; index++) begin
+      first += FRAME_LENGTHS[index];
+    end
+    return first;
+  endfunction
+
+  // Symbol index, counted from the frame's marker
+  function automatic int frame_index(int symbol);
+    for (int frame = FRAMES - 1; frame >= 0; frame--) begin
+      if (symbol >= frame_first(frame)) begin
+        return symbol - frame_first(frame);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit is_publication(int symbol);
+    return frame_index(symbol) % SOLVE_PERIOD == SOLVE_PERIOD / 2;
+  endfunction
+
+  // Publication symbols from the given symbol up to the one before the
+  // other. The first one after the restart at symbol 0 finds no set.
+  function automatic int publications_between(int first, int last);
+    int count;
+    count = 0;
+    for (int symbol = first; symbol < last; symbol++) begin
+      count += (is_publication(symbol) && symbol > SOLVE_PERIOD / 2);
+    end
+    return count;
+  endfunction
+
+  // SOLVES counts a publication after the edge that takes the symbol's last
+  // sample and at the latest one cycle after the symbol is first offered. The
+  // reads at a read point must load after that window of the publication
+  // symbol before it and before the window of the one after it.
+  task automatic check_read_window(input int symbol, input int first_load, input int last_load);
+    int last_publication;
+    int next_publication;
+    last_publication = symbol - 1;
+    while (last_publication >= 0 && !is_publication(last_publication)) begin
+      last_publication--;
+    end
+    next_publication = symbol;
+    while (next_publication < frame_first(FRAMES) && !is_publication(next_publication)) begin
+      next_publication++;
+    end
+    if (last_publication >= 0
+        && (offer_edge[last_publication] < 0 || offer_edge[last_publication] + 1 >= first_load)) begin
+      fail($sformatf("read at symbol %0d loaded at edge %0d, publication symbol %0d offered at edge %0d", symbol,
+                     first_load, last_publication, offer_edge[last_publication]));
+    end
+    if (next_publication < frame_first(FRAMES) && last_sample_taken(next_publication)
+        && later_edge(2 * next_publication + 1) < last_load) begin
+      fail($sformatf("read at symbol %0d loaded at edge %0d, publication symbol %0d took its last sample at edge %0d",
+                     symbol, last_load, next_publication, later_edge(2 * next_publication + 1)));
+    end
+  endtask
+
+  // SOLVES is read at index 0 and 32 of every frame, 16 symbols from the
+  // publication symbols on either side. Weight sets published before the
+  // short frame are compared with the case.
+  task automatic run_short_frame();
+    int          symbols;
+    int          short_first;
+    int          symbol;
+    int          previous_symbol;
+    int          advance;
+    int          expected;
+    int          rows;
+    int          progress_edge;
+    int          progress_count;
+    int          first_load;
+    logic [31:0] solves;
+    logic [31:0] previous;
+    logic [31:0] frame_solves [FRAMES][2];
+
+    symbols     = frame_first(FRAMES);
+    short_first = frame_first(SHORT_FRAME);
+    if (2 * symbols > case_samples || short_first > case_symbols) begin
+      fail($sformatf("case %s holds %0d samples, %0d needed", case_name, case_samples, 2 * symbols));
+    end
+    for (int sample = 0; sample < 2 * symbols; sample++) begin
+      frame_start[sample] = 1'b0;
+    end
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      frame_start[2 * frame_first(frame)] = 1'b1;
+    end
+
+    // registers at reset values, pilot table of the case
+    power_on();
+    for (int index = 0; index < cmd_first_timed; index++) begin
+      if (case_cmd[index][39:32] >= ADDR_PILOT0 && case_cmd[index][39:32] <= ADDR_PILOT3) begin
+        reg_write(case_cmd[index][39:32], case_cmd[index][31:0]);
+      end
+    end
+    reg_check(ADDR_CONTROL, CONTROL_RESET, "CONTROL before the stream");
+    reg_check(ADDR_DELTA, DELTA_RESET, "DELTA before the stream");
+    reg_check(ADDR_FLOOR, FLOOR_RESET, "FLOOR before the stream");
+
+    cmd_next      = cmd_count;
+    pass_samples  = 2 * symbols;
+    solves_seen   = 0;
+    frame_plan_on = 1'b1;
+    symbols_expect(SYM_COMPARE, symbols);
+    sym_exact = short_first;
+    stream_begin(0, 0, -1, -1, pass_samples, 1'b0);
+
+    previous        = 32'd0;
+    previous_symbol = 0;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      for (int index = 0; index < FRAME_LENGTHS[frame]; index += SOLVE_PERIOD) begin
+        symbol = frame_first(frame) + index;
+        serve_until_symbol(symbol);
+        reg_read(ADDR_SOLVES, solves);
+        first_load = read_accept_edge + 2;
+        if ($isunknown(solves)) begin
+          fail($sformatf("SOLVES read %h at symbol %0d", solves, symbol));
+        end
+        advance  = solves - previous;
+        expected = publications_between(previous_symbol, symbol);
+        if (advance != expected) begin
+          fail($sformatf("SOLVES advanced by %0d from symbol %0d to %0d (frame %0d, index %0d), expected %0d: %0d then %0d",
+                         advance, previous_symbol, symbol, frame, index, expected, previous, solves));
+        end
+        if (symbol <= short_first) begin
+          for (int publication = previous; publication < solves; publication++) begin
+            check_weights(publication);
+            solves_seen++;
+          end
+        end
+        check_read_window(symbol, first_load, read_accept_edge + 2);
+        frame_solves[frame][index / SOLVE_PERIOD] = solves;
+        previous        = solves;
+        previous_symbol = symbol;
+      end
+    end
+
+    // every symbol once, then 400 cycles for any extra one
+    progress_edge  = edge_count;
+    progress_count = sym_count;
+    while (sym_count < sym_expected || edge_count - progress_edge < 400) begin
+      tick();
+      if (sym_count != progress_count) begin
+        progress_count = sym_count;
+        progress_edge  = edge_count;
+      end else if (sym_count < sym_expected && edge_count - progress_edge > 3000) begin
+        fail($sformatf("output stopped after %0d of %0d symbols (stream at %0d and %0d samples)", sym_count,
+                       sym_expected, stream_sent[0], stream_sent[1]));
+      end
+    end
+    if (!stream_done()) begin
+      fail("the stream did not finish");
+    end
+    if (latency_checked != symbols) begin
+      fail($sformatf("%0d of %0d symbols offered 14 cycles after their last sample", latency_checked, symbols));
+    end
+
+    // counters at the end
+    reg_read(ADDR_SOLVES, solves);
+    if ($isunknown(solves)) begin
+      fail($sformatf("SOLVES read %h at the end", solves));
+    end
+    expected = publications_between(previous_symbol, symbols);
+    if (solves - previous != expected) begin
+      fail($sformatf("SOLVES advanced by %0d from symbol %0d to the end, expected %0d", solves - previous,
+                     previous_symbol, expected));
+    end
+    rows = 0;
+    for (int index = 0; index < symbols; index++) begin
+      rows += (frame_index(index) % ((rotators == 1) ? 4 : 2) == 0);
+    end
+    reg_check(ADDR_SYMBOLS, 32'(symbols), "SYMBOLS after the short frame");
+    reg_check(ADDR_ROWS_ABSORBED, 32'(rows), "ROWS_ABSORBED after the short frame");
+    reg_check(ADDR_ROWS_DROPPED, 32'd0, "ROWS_DROPPED after the short frame");
+
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      $display("frame %0d, %0d symbols from symbol %0d: SOLVES %0d at index 0, %0d at index 32", frame,
+               FRAME_LENGTHS[frame], frame_first(frame), frame_solves[frame][0], frame_solves[frame][1]);
+    end
+    $display("SOLVES %0d at the end, %0d symbols, %0d rows, %0d weight sets matched, %0d symbol latencies checked",
+             solves, sym_count, rows, solves_seen, latency_checked);
+    advance = frame_solves[SHORT_FRAME + 9][0] - frame_solves[SHORT_FRAME + 1][0];
+    $display("FIGURE short_frame_solves %0d", advance);
+    if (advance != 16) begin
+      fail($sformatf("SOLVES advanced by %0d over the 8 frames after the short frame, expected 16", advance));
+    end
+    frame_plan_on = 1'b0;
+    sym_exact     = ENDLESS;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2766,6 +2980,7 @@ module loches_irc_tb;
     stream_loop           = 1'b0;
     stream_samples        = 0;
     sym_expected          = 0;
+    sym_exact             = ENDLESS;
     poll_weights          = 1'b0;
     poll_error            = 1'b0;
     error_aimed           = 0;
@@ -2823,6 +3038,7 @@ module loches_irc_tb;
       "fullscale",
       "branchloss":   run_case();
       "midperiod":    run_midperiod();
+      "shortframe":   run_short_frame();
       default:        fail({"unknown test ", test_name});
     endcase
     reg_check(ADDR_VERSION, version_expected, "VERSION at the end of the run");

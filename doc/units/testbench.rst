@@ -160,7 +160,7 @@ cycles apart.
 2.1 Block runs
 --------------
 
-The block testbench has ten runs, selected by ``+test``. Each reads its case
+The block testbench has twelve runs, selected by ``+test``. Each reads its case
 from ``tests/cases/NAME`` (``+cases`` gives another folder, ``+case`` another
 case). With one rotation engine (``IRC_ROTATORS`` defined as 1, or
 ``+rotators=1``) the cases with the suffix ``_r1`` are read. The runs are
@@ -265,6 +265,17 @@ that each covers.
      - branchloss
      - Full case bit-exact: branch 1 lost, weights of low r_ii set to 0.
      - 17
+   * - ``+test=midperiod``
+     - midperiod
+     - ERROR_POWER across restarts and mode changes in mid-period (section 7).
+     -
+   * - ``+test=shortframe``
+     - workload
+     - Frames of 64, 64, 64 and 40 symbols, then nine of 64: SOLVES at index
+       0 and 32 of every frame, the symbols and weight sets before the short
+       frame bit-exact, the latency of every symbol, the counters at the end
+       (section 9).
+     -
 
 2.2 Pair run
 ------------
@@ -773,3 +784,105 @@ every whole run: the decode that ORs VERSION into reads of 0x28 (bit 2
 ignored), the decode that ignores bits 1 and 0, and an engine count one too
 high. Each adds a patch to release 1.2's RTL patches in a copy of the
 project, and the bench must fail on it.
+
+9 Short frame
+=============
+
+The ``shortframe`` run checks that the weight solver keeps its period of 32
+symbols after a frame whose length is not a multiple of 64 symbols (block
+specification, section 5.1). It sends the first 808 symbols of the workload
+case on both branches together, one sample every 4 cycles without skew, with
+``sym_tready`` held high. The testbench replaces the case's frame markers, so
+that three frames of 64 symbols are followed by one of 40 and nine more of 64.
+CONTROL, DELTA and FLOOR keep their reset values (k = 6, delta 0x400, floor
+0x10), the case's pilot table is written before the stream, and no register is
+written once the stream has started.
+
+SOLVES is read once the first sample of the symbol with index 0, and of the
+one with index 32, of every frame has been taken. A publication is counted
+after the edge that takes the last sample of its symbol and at the latest one
+cycle after that symbol is first offered (Loches-IRC interface specification,
+section 7.3). The run fails unless each read loads its data after that window
+of the publication symbol before it and before the window of the publication
+symbol after it. These lie at least 16 symbols away. Between two reads SOLVES
+must advance by the number of publication symbols between them. The first
+publication symbol after the core reset is not counted, because the first set
+is in force from symbol 48. The expected readings are given in the following
+table.
+
+.. table:: SOLVES expected in the shortframe run
+
+   ==========  ============  =======  =================  ==================
+   Frame       First symbol  Symbols  SOLVES at index 0  SOLVES at index 32
+   ==========  ============  =======  =================  ==================
+   0           0             64       0                  0
+   1           64            64       1                  2
+   2           128           64       3                  4
+   3 (short)   192           40       5                  6
+   4           232           64       6                  7
+   5 to 12     296 to 744    64       8 to 22            9 to 23
+   ==========  ============  =======  =================  ==================
+
+SOLVES reads 24 at the end. It does not advance between index 32 of the short
+frame and index 0 of the next, which holds no publication symbol, and then
+advances by one every 32 symbols, 16 over the 8 frames from symbol 232 to 744.
+The run prints this as ``FIGURE short_frame_solves 16``. By section 5.1 of the
+block specification the opening row at symbol 232 enters the array while the
+row of symbol 224 is still in it, and takes no snapshot. The set solved from
+symbol 192 is published at symbol 248 and the one from symbol 224 at symbol
+280. That section allows up to two publication symbols without a set after a
+frame of another length, but with this frame none passes. The row of symbol 192 writes
+its entries within 163 cycles of entering the array (182 with one engine), and
+the solve of 48 cycles that follows ends before the row of symbol 224, which
+enters the array 256 cycles later, writes its first entry. That row so finds
+the solver free.
+
+Up to symbol 191 the stream is that of the case in frames of 64 symbols, so
+the first 192 symbols and the five weight sets published before the short frame
+are compared bit for bit with the case. Later symbols are not defined to the
+bit (block specification, section 3.1). Each of the 808 symbols must still come
+once and be offered 14 cycles after its last sample (section 1.5). At the end
+SYMBOLS must read 808, ROWS_DROPPED 0 and ROWS_ABSORBED the rows selected by
+index, which are 404 with two rotation engines and 202 with one. The short
+frame holds a multiple of 4 symbols, so no two selected rows come closer than
+in frames of 64 symbols and none is dropped (block specification, section 3.4).
+
+The run also relies on the assertions of the RTL, ``snapshot_overlap`` in the
+weight solver and ``snapshot_rows`` in the array sequencer. Verilator stops a
+run at the first failing assertion when its error limit is left at the default
+of 1, so the run then ends without ``BENCH PASS`` and fails. A raised limit
+(``+verilator+error+limit``) lets the run go on, and it can then end with
+``BENCH PASS``.
+
+The run takes 6,997 cycles and less than 0.1 s with either engine count, and it
+passes on the RTL of both products. On the RTL before the capture rule of
+section 5.1 of the block specification it failed on both. The results there
+are given in the following table.
+
+.. list-table:: The shortframe run on the RTL with the earlier capture rule
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Engines
+     - Assertions enabled
+     - Assertions disabled (``+verilator+noassert``)
+   * - 2
+     - ``snapshot_overlap`` failed at edge 2,324, in frame 4, and Verilator
+       stopped the run.
+     - ``BENCH FAIL shortframe: SOLVES advanced by 0 from symbol 264 to 296
+       (frame 5, index 0), expected 1: 7 then 7``
+   * - 1
+     - ``snapshot_overlap`` failed at edge 2,096, in frame 4, and Verilator
+       stopped the run.
+     - Pass. SOLVES keeps its period, so only the assertion shows the fault.
+
+The fault of ``tests/faults/snapshot_rows.patch``, in which every opening row
+carries the snapshot, fails the run on both products through ``snapshot_rows``
+at edge 1,966, as the row of symbol 232 enters the array. With assertions
+disabled the run passes on it, because the weight solver still captures one
+row's entries only. The solver's own hold-off of section 5.1 is not reached at
+full rate. An opening row that carries the snapshot enters the array after the
+row before it has left, and its first entry then comes after the solve of that
+row's snapshot has ended. A copy of the run with a second short frame of 2 to
+63 symbols after frame 12 found no opening row held off by the solver on
+either product.
