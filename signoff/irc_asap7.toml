@@ -134,6 +134,31 @@ text   = ["rounded[21]"]
 reason = "no engine output leaves 20 bits, because an R column and its row element stay below 2^19 - 500 for every sample, delta and k, so neither saturation arm is reached"
 
 # ----------------------------------------------------------------------------
+# Faults of the project's own logic
+# ----------------------------------------------------------------------------
+
+# Each patches the RTL in a copy of the project, and the bench must catch it:
+# a VERSION decode that leaks into ERROR_POWER, one that lets the unaligned
+# addresses alias VERSION, a wrong engine count, and a sequencer that lets
+# every opening row carry the snapshot. The RTL is the same on both
+# products, so the ASAP7 block carries them.
+[[fault]]
+patch = "tests/faults/version_decode_bit2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/version_decode_low_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/version_engine_count.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/snapshot_rows.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
