@@ -98,6 +98,19 @@ leave out fill, decap and tap cells.
    54   IHP     metal ECO, final     -0.395 ns    -0.710 ns    +0.026 ns    n/a       0           993,108 um2     65,396
    55   IHP     metal ECO, final     +0.148 ns    0            +0.027 ns    n/a       0           993,108 um2     65,396
    56   IHP     metal ECO, GDS       +0.148 ns    0            +0.025 ns    n/a       0           993,108 um2     65,396
+   57   ASAP7   final, GDS           +23.1 ps     0            +8.4 ps      0         0           7,161.9 um2     48,255
+   57   IHP     final, GDS, fill     +0.284 ns    0            +0.100 ns    0         0           973,124 um2     63,034
+   57   ASAP7   pair, final, GDS     +87.2 ps     0            +54.2 ps     0         0           n/a             n/a
+   57   IHP     pair, final, GDS     +0.183 ns    0            +0.192 ns    0         0           n/a             n/a
+   58   both    final, GDS           as run 57    as run 57    as run 57    0         0           as run 57       as run 57
+   59   ASAP7   final, GDS           +24.4 ps     0            +8.0 ps      1         0           7,112.6 um2     47,667
+   59   IHP     final, GDS, fill     +0.243 ns    0            +0.074 ns    0         0           966,095 um2     62,565
+   60   ASAP7   pair, final, GDS     +66.3 ps     0            +61.9 ps     0         0           n/a             n/a
+   60   IHP     pair, final, GDS     +0.221 ns    0            +0.168 ns    0         0           n/a             n/a
+   61   ASAP7   pair, final, GDS     +94.0 ps     0            +62.0 ps     0         0           n/a             n/a
+   61   IHP     pair, final, GDS     +0.277 ns    0            +0.197 ns    0         0           n/a             n/a
+   62   ASAP7   pair, final, GDS     +94.0 ps     0            +62.0 ps     0         0           n/a             993
+   62   IHP     pair, final, GDS     +0.277 ns    0            +0.197 ns    0         0           n/a             724
    ===  ======  ===================  ===========  ===========  ===========  ========  ==========  ==============  ======
 
 Each negative IHP slack of runs 02, 05, 06 and 09 lies in the one-period bound
@@ -178,6 +191,18 @@ joined it to the hold term of the read multiplexer's last gate, with one
 spare mux2 on each of its two inputs, and run 56, release 1.2's IHP block,
 shares the enable's mux2 between the three bits.
 
+Runs 57 to 62 are release 1.3, laid out anew from the RTL, which holds
+releases 1.1's and 1.2's registers and the weight solver's snapshot rule
+(record *Release 1.3: the snapshot rule and a new layout*). The synthesis of
+runs 57 to 59 gives 43,395 cells on ASAP7 and 53,420 on IHP. Run 57 had the
+capture rule alone, and its pairs used release 1.0's arrival tables. Run 58
+built both blocks again once the pairs' tables had changed, byte for byte
+equal to run 57, so the tables do not reach the block. Run 59 adds the
+sequencer's marking rule and gives release 1.3's blocks, built twice with
+the same result. Runs 60 to 62 are the pairs on run 59's blocks, each on the
+arrival tables measured by the one before, until run 62's arrivals equalled
+its tables. The pairs' cells count the ring's own cells.
+
 The runs that decided something have their own records, which are listed in
 the following table by title.
 
@@ -210,6 +235,7 @@ the following table by title.
    Release 1.0: clean rebuild and hand-off views              make signoff from a clean checkout of the release, hand-off folders, CI
    Release 1.1: the error power ECO                           The functional ECO, its cone copy and rectification, frozen figures, IHP setup, close-out
    Release 1.2: the VERSION register in metal                 The metal-only ECO of release 1.2: spares, held wiring, worst paths, checks
+   Release 1.3: the snapshot rule and a new layout            The short frame fault, the review of its mend, the new layout, the pairs' tables
    =========================================================  ===============================================================================
 
 2. Final layouts

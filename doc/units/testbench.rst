@@ -447,6 +447,18 @@ rotation engines and with one, with the same outcome in both.
    * - ``irc_core_ctrl``, reset value of ``tracking`` inverted
      - Caught by workload, regs and random. STATUS then shows tracking after
        a reset.
+   * - ``irc_weight_solver``, ``capture_valid`` inverted in one bit of the
+       bank enable (release 1.3, both blocks' whole runs)
+     - Equivalent by argument. The check names no bit, and its proof did not
+       finish in its minute. The bit's entry is then written one cycle after
+       the bus register takes it, from that register, which holds it until
+       the next snapshot write. Where that write comes two or more cycles
+       later, only the mask bit, the floor's latch (r11) or the start of the
+       solve (z4) move by one cycle, which no output shows where the
+       specification defines it (a FLOOR write near an opening symbol is
+       free). Where it comes in
+       the next cycle (r34 after z3 with two engines) the capture would
+       stall and every run would fail. It was not run in a copy of the RTL.
    * - ``irc_deskew``, expiry of a held branch 0 marker never taken
      - Caught by skew. With branch 1 nine samples late the branches align
        and symbols come out.
