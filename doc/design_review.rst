@@ -569,3 +569,16 @@ table lists the failing cases and the faults found.
        frame of 64 symbols on, every publication symbol publishes.
      - The review's simulation of 20,000 random frame sequences on each
        product.
+   * - 55
+     - The pass-through pins sit at the mid-height of band M, whose rows
+       follow the bands' synthesized areas. The error power unit enlarges
+       band S2, so release 1.3's pass-through pins stand 1.6 um (ASAP7) and
+       15.12 um (IHP) higher than release 1.2's, on both edges, and a chip
+       built on release 1.2 must move its connections at the row's ends.
+     - medium
+     - None in this release. West and east pins keep identical offsets, so
+       instances abut as before, and the integration notes give the move.
+       Holding the pin band at release 1.0's height would take a frozen pin
+       table in the floorplan, which a later release can add.
+     - Comparison of the pins of release 1.0's floorplan, built again from
+       commit ``ead6843``, with release 1.3's. Sign-off of both pairs.

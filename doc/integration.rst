@@ -370,10 +370,18 @@ a multiple of 64 symbols. VERSION reads 0x00020103 on ASAP7 and 0x00010103
 on IHP.
 
 The outline is the one frozen at RTL freeze, and the pins are placed on it by
-the same script from the same interface table, so the pins, their order and
-the supply straps at the edges are those of the earlier releases. Cells,
-placement, clock tree and routing are new, so the chip must read release
-1.3's views and time its row again. The pair's ring is built anew on them.
+the same script from the same interface table. The supply pins and every
+signal pin but the pass-through's stand where they stood in releases 1.0 to
+1.2. The pass-through pins sit at the mid-height of band M, whose rows
+follow the bands' synthesized areas, and the error power unit enlarged band
+S2. Both edges' pass-through pins therefore moved up by 1.6 um on ASAP7 and
+by 15.12 um (four rows) on IHP, with the west and east pins still at
+identical offsets, so instances abut as before, and the chip must move its
+connections to the row's first and last instance. This was found by
+comparing the pins of release 1.0's floorplan, built again from commit
+``ead6843``, with release 1.3's. Cells, placement, clock tree and routing
+are new as well, so the chip must read release 1.3's views and time its row
+again. The pair's ring is built anew on them.
 
 Release 1.3 holds no spare cells. The spare clusters of releases 1.1 and 1.2
 were placed by the release 1.1 ECO and are not part of the flow, so a later

@@ -123,6 +123,14 @@ arrivals: run 60 on run 57's tables measured the ring's clock 1.8 ps earlier
 on ASAP7, run 61 on run 60's figures moved by up to 0.3 ps and 0.01 ns, and
 run 62 on run 61's figures measured its own tables exactly.
 
+Release 1.0's floorplan and power grid stages were built again from commit
+``ead6843`` and their pins compared with release 1.3's. Of the 404 pins, the
+194 of the pass-through (both edges) stand 1.6 um higher on ASAP7 and
+15.12 um higher on IHP, and the other 210, supply pins included, are
+unchanged. The pass-through pins follow band M's mid-height, and the larger
+band S2 moved band M up (design review, row 55). The M8 and M9 supply shapes
+of ASAP7 and the whole IHP grid are unchanged.
+
 5. Not run
 ==========
 

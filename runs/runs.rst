@@ -241,79 +241,63 @@ the following table by title.
 2. Final layouts
 ================
 
-Runs 32 and 34 give the ASAP7 block and pair, and run 35 the IHP block and
-pair, handed to sign-off. Their figures against the specification's targets
-are given in the following table, measured by the flow on its own extraction
-and by the project's own checks.
+Run 59 gives both blocks and run 62 both pairs of release 1.3, handed to
+sign-off. Their figures against the specification's targets are given in the
+following table, measured by the flow on its own extraction and by the
+project's own checks, with release 1.0's runs 32, 34 and 35 for comparison.
 
 .. table:: Final layouts against the targets
 
-   ==============================  ==============  ================  ==============  ==================
-   Figure                          ASAP7 target    ASAP7 run 32, 34  IHP target      IHP run 35
-   ==============================  ==============  ================  ==============  ==================
-   Block die (um)                  aspect 1.5      89.424 x 134.190  aspect 1.5      1,027.680 x
-                                                                                     1,542.240
-   Block utilization, placed       58%             57.9%             58%             57.7%
-   Block utilization, routed       n/a             59.7%             n/a             60.8%
-   Block insertion, slow (views)   350 ps          161.9 ps          2.7 ns          1.48 ns
-   Block arrival spread, slow      80 ps           45.7 ps           0.6 ns          0.27 ns
-   Insertion from the pair's pin   350 ps          227.6 ps          2.7 ns          1.77 ns
-   SLVT share of cells             28%             11.0%             n/a             n/a
-   Block setup WNS, slow           0 at 1 GHz      +23.3 ps          0 at 192 MHz    +0.304 ns
-   Block hold WNS, fast            0               +8.1 ps           0               +0.049 ns
-   Pair die (um)                   n/a             189.216 x         n/a             2,101.440 x
-                                                   144.942                           1,587.600
-   Pair setup WNS, slow            0               +59.4 ps          0               +0.156 ns
-   Pair hold WNS, fast             0               +55.0 ps          0               +0.192 ns
-   Global-route overflow           0               1 edge, 0         0               7 edges, 11 edges
-   Router violations               0               0, 0              0               0, 0
-   ==============================  ==============  ================  ==============  ==================
+   ==============================  ==============  ================  ================  ==============  ================  ================
+   Figure                          ASAP7 target    ASAP7 1.0         ASAP7 1.3         IHP target      IHP 1.0           IHP 1.3
+                                                   (runs 32, 34)     (runs 59, 62)                     (run 35)          (runs 59, 62)
+   ==============================  ==============  ================  ================  ==============  ================  ================
+   Block die (um)                  aspect 1.5      89.424 x 134.190  89.424 x 134.190  aspect 1.5      1,027.680 x       1,027.680 x
+                                                                                                       1,542.240         1,542.240
+   Block utilization, placed       58% at freeze   57.9%             60.1%             58% at freeze   57.7%             59.8%
+   Block utilization, routed       n/a             59.7%             62.2%             n/a             60.8%             62.5%
+   Block insertion, slow (views)   350 ps          161.9 ps          161.8 ps          2.7 ns          1.48 ns           1.40 ns
+   Block arrival spread, slow      80 ps           45.7 ps           44.2 ps           0.6 ns          0.27 ns           0.27 ns
+   Insertion from the pair's pin   350 ps          227.6 ps          226.5 ps          2.7 ns          1.77 ns           1.69 ns
+   SLVT share of cells             28%             11.0%             10.0%             n/a             n/a               n/a
+   Block setup WNS, slow           0 at 1 GHz      +23.3 ps          +24.4 ps          0 at 192 MHz    +0.304 ns         +0.243 ns
+   Block hold WNS, fast            0               +8.1 ps           +8.0 ps           0               +0.049 ns         +0.074 ns
+   Pair setup WNS, slow            0               +59.4 ps          +94.0 ps          0               +0.156 ns         +0.277 ns
+   Pair hold WNS, fast             0               +55.0 ps          +62.0 ps          0               +0.192 ns         +0.197 ns
+   Global-route overflow           0               1 edge, 0         1 edge, 0         0               7 edges, 11       0, 0
+   Router violations               0               0, 0              0, 0              0               0, 0              0, 0
+   ==============================  ==============  ================  ================  ==============  ================  ================
 
-The clock figures come from the sessions that write the block's timing views
-and measure the pair's arrival, one corner each, on extracted wires at the
-corner's capacitance and from an ideal edge at the clock pin. The
-overflowing gcell edges end one track over their adjusted capacity at global
-route, and the detailed router finishes them with no violation. The
-pictures are in ``runs/img``.
+The clock figures come from the project's clock check (``make clocks``) on
+the views, one corner a session, on extracted wires at the corner's
+capacitance and from an ideal edge at the clock pin. The overflowing gcell
+edge ends one track over its adjusted capacity at global route, and the
+detailed router finishes it with no violation. The pictures are in
+``runs/img``.
 
 3. Sign-off
 ===========
 
-Each level's whole sign-off run on these layouts is excerpted in
+Each level's whole sign-off run on release 1.3's layouts is excerpted in
 ``runs/signoff`` and recorded in ``runs/signoff.csv``. The figures are given
 in the following table.
 
-.. table:: Sign-off figures
+.. table:: Sign-off figures of release 1.3
 
    ==============================  ============  ============  ============  ============
    Figure                          ASAP7 block   ASAP7 pair    IHP block     IHP pair
    ==============================  ============  ============  ============  ============
-   Setup slack                     +30.5 ps      +38.9 ps      +0.327 ns     +0.140 ns
-   Hold slack                      +7.5 ps       +23.7 ps      +0.034 ns     +0.133 ns
-   Clock latency, slow             165 ps        n/a           1.38 ns       n/a
-   Clock skew                      21 ps         n/a           0.13 ns       n/a
-   Power, typical                  22.8 mW       45.8 mW       88.8 mW       178.4 mW
-   IR drop, worse rail             0.96%         0.92%         0.35%         0.37%
+   Setup slack                     +29.2 ps      +38.5 ps      +0.316 ns     +0.305 ns
+   Hold slack                      +4.2 ps       +22.3 ps      +0.049 ns     +0.162 ns
+   Clock latency, slow             166 ps        n/a           1.30 ns       n/a
+   Clock skew                      20 ps         n/a           0.15 ns       n/a
+   Power, typical                  23.5 mW       47.3 mW       89.9 mW       180.6 mW
+   IR drop, worse rail             1.19%         0.70%         0.81%         0.37%
    ==============================  ============  ============  ============  ============
 
 The pair's timing runs through the block's views and covers the paths across
 its boundary, and its power counts each block with the power of its own run.
 The verdicts of the whole runs and of ``make signoff`` from a clean checkout
-are given in the README and in ``runs/signoff/make_signoff.txt``.
-
-The earlier hand-off, runs 17 and 20, was signed off in the same way.
-There, ``make signoff`` from a clean checkout of commit ``3155fad`` rebuilt all four
-layouts byte for byte and ended every level in SIGNOFF PASS with the same
-figures, and so did a clean checkout of commit ``cd74e35``, which holds the
-symbol latency check and the routed netlists' equivalence. Two more draws of
-the ASAP7 DRC windows at each level passed. The
-record *Clean rebuild: scan length and pair budget checks* gives both. The
-blocks' whole runs were repeated at commit ``3c6a4c7`` with the testbench's
-symbol latency check, and passed with the same figures (record *Block
-sign-off with the symbol latency check*). Draws of the ASAP7 block's DRC windows
-with seeds 2 to 20 reached all 126 windows and passed, and the IHP block's
-density without fill was measured (record *DRC windows on ASAP7 and density
-on IHP*). The pairs' whole runs were repeated at commit ``56202fd`` with the
-pair testbench's latency check and passed with the same figures, and draws
-of the ASAP7 pair's DRC windows with seeds 2 to 40 reached all 285 windows
-and passed (record *Pair sign-off with the latency check and DRC windows*).
+are given in the README and in ``runs/signoff/make_signoff.txt``. The earlier
+releases' sign-off figures stand in this file and in the README at commit
+``ead6843``.
