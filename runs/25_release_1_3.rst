@@ -134,7 +134,9 @@ of ASAP7 and the whole IHP grid are unchanged.
 5. Not run
 ==========
 
-The ASAP7 DRC window draws beyond sign-off's own (``make drc-draws``) were
-not run on release 1.3's layouts. Releases 1.1 and 1.2 keep their scripts in
+More ASAP7 DRC window draws ran beyond sign-off's own. The block's seeds 2
+to 20 and 21 seeds of the pair all passed, and with the whole runs' draws
+they reached all 126 and all 285 windows (``runs/signoff/drc_draws.txt``).
+Releases 1.1 and 1.2 keep their scripts in
 ``eco/``, ``flow/eco``, ``flow/metal`` and ``signoff/*_eco.toml`` and
 ``*_metal.toml``, which run from commit ``ead6843`` and were not run here.
